@@ -1,0 +1,555 @@
+=====================================
+Chonburi-SCH Slice Interface
+=====================================
+
+1. Overview
+===========
+
+The slice exchanges events and decisions with the port's queue manager on
+``clk_core``, is configured over APB3 on ``clk_apb``, and carries a neighbor's
+576-bit egress bus from its west edge to its east edge on ``clk_fabric``.
+Everything that is visible at the ports and registers is given here. The
+scheduling rules behind the decisions are given in the slice plan, sections 5
+to 10.
+
+2. Ports
+========
+
+The ports are listed in the table below. Every port of a clocked interface is
+sampled or launched on the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - \-
+     - Scheduler clock, 900 MHz (1111 ps)
+   * - ``clk_fabric``
+     - in
+     - 1
+     - \-
+     - Pass-through bus clock, 1.0 GHz
+   * - ``clk_apb``
+     - in
+     - 1
+     - \-
+     - APB clock, 100 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - Fabric domain reset, active low
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - async
+     - APB domain reset, active low
+   * - ``evt_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - Event valid
+   * - ``evt_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - Event ready
+   * - ``evt_data``
+     - in
+     - 32
+     - ``clk_core``
+     - Event word (section 3)
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - Decision valid
+   * - ``dec_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - Decision ready
+   * - ``dec_data``
+     - out
+     - 32
+     - ``clk_core``
+     - Decision word (section 4)
+   * - ``fab_in_data``
+     - in
+     - 576
+     - ``clk_fabric``
+     - Pass-through bus input, west edge
+   * - ``fab_out_data``
+     - out
+     - 576
+     - ``clk_fabric``
+     - Pass-through bus output, east edge
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``clk_apb``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 16
+     - ``clk_apb``
+     - APB3 byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``clk_apb``
+     - APB3 write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``clk_apb``
+     - APB3 read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``clk_apb``
+     - APB3 response
+   * - ``scan_en``
+     - in
+     - 1
+     - \-
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - \-
+     - Scan test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - Scan chain outputs, held low in the RTL
+
+The events and decisions use valid/ready handshakes. A transfer takes place on
+a rising edge of ``clk_core`` at which both valid and ready are high. A valid
+that has been raised stays high, with its data unchanged, until the transfer.
+``evt_ready`` and ``dec_valid`` are low while the core domain is in reset.
+
+3. Event word
+=============
+
+The fields of an event word are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - ``length``
+     - Packet length in bytes (0 to 16383, taken as given)
+   * - 21:14
+     - ``class``
+     - Leaf class, ``4 * aggregate + leaf``
+   * - 23:22
+     - ``kind``
+     - 0 enqueue, 1 head, 2 flush, 3 reserved
+   * - 31:24
+     - \-
+     - Ignored
+
+An event of kind 3, or with a class of ``4 * NUM_AGGREGATES`` or above, is
+accepted, counted in ``EVT_DROPPED`` and has no other effect.
+
+The queue manager must use the events as follows, for each class.
+
+* **Enqueue** is sent when a packet joins the class queue. Its length field
+  carries the packet's length.
+* **Head** is sent once for each decision of the class that the queue manager
+  takes with the current generation (section 4), after it has removed the
+  decided packet. Its length field carries the length of the packet that now
+  stands behind the new head of the queue, or 0 when there is none.
+* **Flush** is sent when the queue manager empties the class queue. The queue
+  manager toggles its own copy of the class generation bit when it sends the
+  flush.
+
+The scheduler keeps, for each class, the queue occupancy ``q`` (enqueues minus
+head events) and the undecided backlog ``u`` (enqueues minus decisions). Each
+packet's length is supplied exactly once: by its enqueue when the packet
+joins at queue position 0 or 1 (``q`` below 2), and otherwise by the head
+event that moves it to position 1. The outcome of each event in each state of
+the class is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Condition
+     - Outcome
+   * - Enqueue
+     - Class disabled, or ``q`` = 1023
+     - Rejected, per-class rejected count incremented, no other change
+   * - Enqueue
+     - Otherwise
+     - ``q`` and ``u`` incremented. The length is recorded when ``q`` was
+       below 2. A class whose ``u`` was 0 is activated (plan, section 8.4).
+   * - Head
+     - ``q`` not above ``u`` (no decision outstanding)
+     - Ignored, per-class ignored count incremented
+   * - Head
+     - Otherwise
+     - ``q`` decremented. The length is recorded when ``q`` was 3 or more,
+       and ignored otherwise.
+   * - Flush
+     - Any
+     - ``q``, ``u`` and the recorded lengths cleared, generation bit toggled.
+       The class curves, times and counters are kept.
+
+A class is backlogged while ``u`` is above 0. It is selectable when it is
+backlogged and the length of its oldest undecided packet has been recorded.
+A class whose oldest undecided packet has no recorded length waits for the
+head event that records it.
+
+4. Decision word
+================
+
+The fields of a decision word are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - ``length``
+     - Length of the decided packet, the oldest undecided packet of the class
+   * - 21:14
+     - ``class``
+     - Decided leaf class
+   * - 22
+     - ``criterion``
+     - 0 real time, 1 link sharing
+   * - 23
+     - ``generation``
+     - The class generation bit when the decision was made
+   * - 31:24
+     - \-
+     - Always 0
+
+A decision whose generation differs from the queue manager's copy for that
+class was made before a flush took effect. The queue manager discards it and
+sends no head event for it. The scheduler clears its own generation bits on a
+core reset, so the queue manager clears its copies at the same time.
+
+Decisions leave through a two-entry buffer. A decision interval starts a
+decision only when the buffer holds at most one entry at the start of the
+interval.
+
+5. Timing at the ports
+======================
+
+5.1 Throughput and turnaround
+-----------------------------
+
+The slice makes at most one decision per interval of eight ``clk_core``
+cycles. One class alone, or any set of classes, sustains one decision per
+interval when ``dec_ready`` stays high and the queue manager presents the head
+event for each decision within two ``clk_core`` cycles of taking it. The
+event port accepts an event in every cycle while its 16-entry FIFO has room,
+and the slice serves at least two events per interval sustained.
+
+5.2 Latency
+-----------
+
+The event-to-decision latency is counted in ``clk_core`` cycles from the edge
+on which an enqueue to an idle, enabled class is accepted to the edge on which
+its decision is taken, with ``dec_ready`` high and no other traffic. It is at
+most 20 cycles at every interval phase (plan, section 9.2).
+
+5.3 Budgets and electrical assumptions
+--------------------------------------
+
+The port budgets are given in the table below. Each is the share of the clock
+period that the slice leaves to the logic outside, counted from the mean clock
+arrival at the slice's registers. They apply in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``evt_*``
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+   * - ``dec_*``
+     - ``clk_core``
+     - 445 ps
+     - 445 ps
+   * - ``fab_*``
+     - ``clk_fabric``
+     - 500 ps
+     - 550 ps
+   * - ``apb_*``
+     - ``clk_apb``
+     - 4 ns
+     - 4 ns
+
+Every input, clocks included, is taken as driven by a ``BUFx4_ASAP7_75t_R``
+cell, and every output as loaded with 4 fF. The pass-through bus has a fixed
+latency of two ``clk_fabric`` cycles: ``fab_out_data`` shows on the second
+rising edge the value that ``fab_in_data`` had at the first.
+
+6. Resets
+=========
+
+Each reset is asserted and released asynchronously at its pin and passes
+through a two-stage synchronizer, on both edges, into every domain that it
+clears. The minimum lengths are given in the table below. They cover the
+synchronizers of every domain that the reset reaches and the clearing of the
+APB crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_core_n``
+     - 40 ns
+     - Core state, event FIFO, decision buffer, summaries, status counters,
+       time base and the runtime state of every class and aggregate. Class
+       and aggregate curves in the memories are kept. The APB side of the
+       crossing is cleared too.
+   * - ``rst_apb_n``
+     - 40 ns
+     - APB slave and both sides of the APB crossing. Scheduling goes on.
+   * - ``rst_fabric_n``
+     - 4 ns
+     - Both bus stages. ``fab_out_data`` is 0 until new data arrives.
+
+The core enters reset on the second rising edge of ``clk_core`` after
+``rst_core_n`` falls, and leaves it on the second rising edge after
+``rst_core_n`` rises. That edge starts interval 0. An event accepted in the
+two cycles before the core enters reset is discarded with the rest of the
+core state. The first event can be accepted on the edge after the core leaves
+reset. ``rst_core_n`` must not change within 100 ps of a rising edge of
+``clk_core`` when the interval phase matters to a test.
+
+While the core domain is in reset, as seen through the synchronizer in the
+APB domain, every APB access to a core register completes at once with
+``apb_pslverr`` high and ``apb_prdata`` 0. An access that is in flight when
+either reset asserts completes with ``apb_pslverr`` high, or not at all if
+``rst_apb_n`` asserts, and its write executes at most once. Every access that
+completes without error executes exactly once. While ``rst_apb_n`` is low,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0.
+
+7. APB registers
+================
+
+The registers are 32 bits wide and word aligned. Addresses are byte addresses
+on ``apb_paddr``. Registers in the APB domain answer with no wait state.
+Registers in the core domain hold ``apb_pready`` low until the core has
+completed the access. ``apb_prdata`` is 0 except in the cycle that completes a
+read. The register map is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Function
+   * - 0x0000
+     - ``ID``
+     - RO
+     - APB
+     - Constant 0x5343_4801
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - APB
+     - Bit 0: core domain in reset
+   * - 0x0010
+     - ``TIME``
+     - RW
+     - core
+     - Read: time of the current interval. Write: time of the next
+       interval (plan, section 5.2).
+   * - 0x0014
+     - ``PARAMS``
+     - RO
+     - core
+     - Bits 7:0 ``NUM_AGGREGATES``, bits 15:8 event FIFO depth (16)
+   * - 0x0018
+     - ``EVT_COUNT``
+     - RO
+     - core
+     - Events accepted, wrapping
+   * - 0x001C
+     - ``EVT_DROPPED``
+     - RO
+     - core
+     - Events dropped at intake (kind 3 or class out of range), wrapping
+   * - 0x0020
+     - ``DEC_COUNT``
+     - RO
+     - core
+     - Decisions made, wrapping
+   * - 0x0030
+     - ``STAGE0``
+     - RW
+     - core
+     - Bits 23:0 real-time inverse slope of the first segment
+   * - 0x0034
+     - ``STAGE1``
+     - RW
+     - core
+     - Bits 23:0 real-time inverse slope of the second segment
+   * - 0x0038
+     - ``STAGE2``
+     - RW
+     - core
+     - Bits 23:0 first-segment length in bytes
+   * - 0x003C
+     - ``STAGE3``
+     - RW
+     - core
+     - Bits 23:0 intersection factor
+   * - 0x0040
+     - ``STAGE4``
+     - RW
+     - core
+     - Bits 23:0 link-sharing inverse slope (class or aggregate)
+   * - 0x0044
+     - ``STAGE5``
+     - RW
+     - core
+     - Bit 0 class enable, bit 1 real-time enable
+   * - 0x0048
+     - ``LEAF_CMD``
+     - RW
+     - core
+     - Write: bits 7:0 class, bit 8 write (1) or read (0). Read: the last
+       value written.
+   * - 0x004C
+     - ``AGG_CMD``
+     - RW
+     - core
+     - Write: bits 5:0 aggregate, bit 8 write (1) or read (0). Read: the
+       last value written.
+   * - 0x0050 to 0x0074
+     - ``RESULT0`` to ``RESULT9``
+     - RO
+     - core
+     - Results of the last read command
+
+Unused bits read as 0 and are ignored on write. An access to an address not in
+the table, a write to a read-only register, or a command naming a class or
+aggregate out of range completes with ``apb_pslverr`` high and has no effect.
+
+A ``LEAF_CMD`` write completes when the command has executed. A class write
+copies ``STAGE0`` to ``STAGE5`` into the class configuration: both curves, the
+enable bit, and the copies of the link-sharing slope and real-time enable that
+the decision loop uses. A class read loads ``STAGE0`` to ``STAGE5`` with the
+class configuration and the results below. An ``AGG_CMD`` write sets the
+aggregate's link-sharing inverse slope from ``STAGE4``. An aggregate read loads
+``STAGE4`` with it and the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Class read
+     - Aggregate read
+   * - ``RESULT0``
+     - Eligible time
+     - Aggregate virtual time
+   * - ``RESULT1``
+     - Deadline
+     - Bit 0 state valid
+   * - ``RESULT2``
+     - Virtual time
+     - 0
+   * - ``RESULT3``
+     - Bits 9:0 ``q``, bits 19:10 ``u``, bit 20 generation, bit 21 state
+       valid, bit 22 selectable
+     - 0
+   * - ``RESULT4``
+     - Bits 13:0 head length, bits 27:14 next length
+     - 0
+   * - ``RESULT5``
+     - Bits 23:0 first-segment bytes left
+     - 0
+   * - ``RESULT6``
+     - Real-time bytes served, wrapping
+     - 0
+   * - ``RESULT7``
+     - Decisions of the class, wrapping
+     - 0
+   * - ``RESULT8``
+     - Bytes decided for the class, wrapping
+     - 0
+   * - ``RESULT9``
+     - Bits 15:0 rejected enqueues, bits 31:16 ignored head events
+       (each saturating)
+     - 0
+
+Runtime values of a class or aggregate whose state is not valid read as 0.
+The APB core-domain accesses are served in the order in which they are issued.
+A table command reads the state as it stood at the start of the interval in
+which it executes, and a write takes effect for updates computed after that
+interval.
+
+8. Requests that meet
+=====================
+
+The outcome where requests meet on one class, one aggregate row or one
+register is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two events on one class
+     - Applied in the order of acceptance.
+   * - Events on one class and a decision of that class in one interval
+     - The decision is chosen from the state at the start of the interval. The
+       events' updates of ``q``, ``u`` and the recorded lengths apply before
+       the decision's update, so a length that the events record becomes the
+       new head. A flush in the interval's event operations suppresses the
+       decision, and the interval makes none.
+   * - Events and a decision on classes of one aggregate in one interval
+     - Each writes only its own fields over the newest copy of the shared
+       rows. No update is lost.
+   * - Flush with decisions of the class in the decision buffer
+     - The buffered decisions are delivered with the old generation bit.
+   * - A class write and events or decisions of that class
+     - The order is free. The write executes exactly once, in one interval,
+       and updates computed after that interval use the new curve. Both slope
+       copies always hold the same value after the command completes.
+   * - A ``TIME`` write and traffic
+     - The new time applies from the interval after the one in which the
+       write executes. Which interval that is, relative to events in flight,
+       is free.
+   * - APB read of a status register and traffic
+     - Returns the value when the core executes the access. The order is
+       free.

@@ -1,0 +1,741 @@
+=====================================
+Chonburi-SCH Scheduler Slice Plan
+=====================================
+
+1. Design
+=========
+
+Chonburi-SCH is one scheduler slice of the service-edge router QoS chip. The
+chip carries 16 slices, one for each 100 GbE port. A slice schedules 256 leaf
+classes, grouped as 64 aggregates of four, by hierarchical fair service
+curves. The real-time criterion serves the eligible class with the least
+deadline. When no class is eligible, the link-sharing criterion serves the
+aggregate with the least virtual time, and within it the class with the least
+virtual time.
+
+The slice makes at most one decision every eight ``clk_core`` cycles, which is
+112.5 million decisions per second at 900 MHz. That covers 100 GbE with
+packets of 96 bytes and more (96 bytes plus 20 bytes of preamble and gap take
+9.28 ns at 100 Gb/s, against 8.89 ns per decision). The rate holds for one
+backlogged class alone as well as for many.
+
+The slice is one flat level, ``chonburi_sch``, on ASAP7 with seven
+single-port SRAM macros, at about 50,000 standard cells. A neighbor's 576-bit
+egress bus crosses the block from west to east through two register stages
+on its own clock. The ports, registers and the rules that the queue manager
+follows are given in the slice interface document. This plan fixes the
+scheduling rules, the timing of every memory access, the floorplan and the
+clocking.
+
+The number of aggregates is the parameter ``NUM_AGGREGATES``. The plan is 64;
+48 to 64 are accepted at the same decision rate, and the value is set from the
+cell count of the first synthesis. The memories hold 64 aggregates, so values
+above 64 would need deeper macros.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. Their SDC names equal their port
+names, and their targets are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Scan shift period
+   * - ``clk_core``
+     - 1111 ps
+     - 33.3 ps
+     - 8 ps
+     - 10 ns
+   * - ``clk_fabric``
+     - 1000 ps
+     - 30 ps
+     - 8 ps
+     - 10 ns
+   * - ``clk_apb``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - 10 ns
+
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+corner as well, with 5% on-chip variation and 10% on the SRAM macros, whose
+views are typical only.
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset pin. A reset passes through a two-stage
+synchronizer on both edges, so it asserts and releases on a clock edge of the
+domain, and functional registers use it as an ordinary synchronous input.
+This keeps a reset that falls close to a clock edge from reaching some
+registers of a memory write and not others. The synchronized reset is timed
+as a normal path. The minimum reset lengths and what each reset clears are
+given in the interface document, section 6. Section 12 gives the reasoning.
+
+2.3 Modes
+---------
+
+The functional mode ``func`` runs the three clocks at their targets with
+``scan_en`` and ``scan_mode`` at 0. The scan shift mode ``shift`` runs every
+clock at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. In scan mode the
+synchronized resets are held inactive, so that every scan flip-flop is
+controlled from the chains.
+
+3. Units
+========
+
+Each unit is one module in its own file, and the units are listed in the
+table below. Memories, clock gates and synchronizers are instantiated only
+through wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``chonburi_sch``
+     - Top level: units, the seven memory wrappers and the reset synchronizers
+   * - ``sch_intake``
+     - Event FIFO (16 entries), decode and drop of malformed events, issue of
+       event operations
+   * - ``sch_decide``
+     - Interval sequencer, row pipeline with forwarding and merge, decision
+       choice, decision buffer, sweep and refresh scheduling
+   * - ``sch_curve_update``
+     - Arithmetic of activation, deadline and virtual-time updates
+   * - ``sch_rt_select``
+     - 64 real-time summaries, promotion, refresh flags and least-deadline
+       search
+   * - ``sch_ls_select``
+     - 64 link-sharing summaries and least-virtual-time search
+   * - ``sch_summary_build``
+     - Summary of one aggregate from its rows
+   * - ``sch_apb``
+     - APB3 slave, APB-domain registers and the APB side of the crossing
+   * - ``sch_cfg``
+     - Core side of the crossing, core registers and table commands
+   * - ``sch_fabric_pipe``
+     - Two register stages of the 576-bit bus
+   * - ``sch_sram_256x128``, ``sch_sram_64x256``
+     - SRAM wrappers
+   * - ``sch_clock_gate``, ``sch_sync``, ``sch_reset_sync``
+     - Clock gate, bit synchronizer and reset synchronizer wrappers
+
+4. Number Formats
+=================
+
+The number formats are given in the table below. Every time is compared
+modulo 2^32: ``a`` is earlier than ``b`` when ``(a - b) mod 2^32`` is 2^31 or
+more, and ``a`` is not later than ``b`` when ``(b - a) mod 2^32`` is below
+2^31. "Least" and "greatest" below use this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - Time, eligible time ``e``, deadline ``d``, virtual time ``vt``
+     - 32-bit unsigned, modulo 2^32
+     - 1/16 ``clk_core`` cycle
+   * - Inverse slopes ``im1``, ``im2``, ``is`` (real time and link sharing)
+     - 24-bit unsigned, 10.14 fixed point
+     - ``clk_core`` cycles per byte
+   * - First-segment length ``x``, bytes left ``b``
+     - 24-bit unsigned
+     - bytes
+   * - Intersection factor ``f``
+     - 24-bit unsigned, 12.12 fixed point
+     - bytes per ``clk_core`` cycle
+   * - Packet length ``L``
+     - 14-bit unsigned
+     - bytes
+   * - Counts ``q``, ``u``
+     - 10-bit unsigned
+     - packets
+
+An inverse slope of 10.14 format covers rates from one byte per 1024 cycles
+(about 7 Mb/s) to far beyond the link. A curve is configured by its inverse
+slopes, its first-segment length and ``f = m1 * m2 / (m1 - m2)``, where
+``m1 = 1 / im1`` and ``m2 = 1 / im2`` are the forward slopes in bytes per
+cycle. ``f`` saturates at its largest value when the segments are nearly
+equal. A linear curve has ``x = 0``.
+
+The arithmetic below is exact integer arithmetic, with each product truncated
+on its own. The service time of ``L`` bytes at inverse slope ``im`` is
+``T(L, im) = (L * im) >> 10`` time units. The time to serve ``L`` bytes from
+a point with ``b`` first-segment bytes left is::
+
+    a          = min(L, b)
+    seg(L, b)  = T(a, im1) + T(L - a, im2)
+
+5. Intervals and Slots
+======================
+
+5.1 Slot map
+------------
+
+The core runs a fixed interval of eight cycles, D0 to D7, and every memory
+access has a fixed slot in it. An interval carries up to four operations, each
+of which reads its rows once and writes them once. All seven macros share the
+slot map, which is given in the table below. A read slot names the cycle in
+which the address is presented; the data is used in the next cycle. A write
+slot names the cycle in which the write data is presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Read
+     - Write
+     - Rows
+   * - EVT1, first event operation
+     - D0
+     - D4
+     - The class's rows in all seven macros
+   * - EVT2, second event operation
+     - D1
+     - D5
+     - The class's rows in all seven macros
+   * - AUX, sweep, configuration or refresh
+     - D2
+     - D6
+     - The aggregate's rows, and for a class command the class's rows
+   * - DEC, decision update
+     - D3
+     - D7
+     - The winner's rows in all seven macros
+
+Each macro is read in D0 to D3 and written in D4 to D7, so each is booked
+exactly once per cycle at most. The searches run in D0 to D2, two tree levels
+per cycle, and the decision is registered into the decision buffer at the end
+of D4.
+
+5.2 Time base
+-------------
+
+The time ``now`` is a 32-bit register. It is 0 in interval 0 and increases by
+128 units (eight cycles) from one interval to the next. ``now(k)`` denotes its
+value in interval ``k``. A ``TIME`` write that executes in interval ``k``
+sets ``now(k + 1)`` to the written value. The time base can so be moved next
+to the wrap point in a short test.
+
+5.3 Operation group
+-------------------
+
+The operations of interval ``k`` form group ``k``. Every operation of group
+``k`` reads the state ``S(k)`` that stands after every write of group
+``k - 1``. The group's writes then apply in the order EVT1, EVT2, AUX, DEC,
+and each operation writes only its own fields over the newest copy of each row,
+so no update is lost. The rules below keep the fields of the operations of a
+group apart:
+
+* EVT1 and EVT2 never act on the same class.
+* AUX leaves alone every class that EVT1, EVT2 or DEC of its group acts on,
+  and the aggregate fields of their aggregates. A configuration write changes
+  only configuration fields.
+* DEC may act on the class of EVT1 or EVT2. Its values of ``q``, ``u`` and the
+  recorded lengths are then taken after those operations. A flush in EVT1 or
+  EVT2 of the decided class suppresses the decision.
+
+The searches of interval ``k`` read the summaries built from ``S(k)``. The
+model steps one interval at a time with these rules, so its decisions equal the
+slice's exactly.
+
+6. Memories
+===========
+
+All seven macros are the kit's single-port fakeram views, with no write mask,
+a 218 ps clock-to-output and a typical-only Liberty view. Figures that depend
+on them are estimates. The instances are given in the table below, and their
+rows in the tables that follow. Bits not listed are written as 0. Every
+packed row type is checked against its macro width at elaboration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Rows x bits
+     - Row index
+   * - ``u_leaf_rt_curve``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - class
+   * - ``u_leaf_ls_curve``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - class
+   * - ``u_leaf_rt_state``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - class
+   * - ``u_leaf_ls_state``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - class
+   * - ``u_et_dl``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - aggregate
+   * - ``u_leaf_vt``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - aggregate
+   * - ``u_agg``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - aggregate
+
+The class rows are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Field
+     - Kind
+   * - ``u_leaf_rt_curve``
+     - 23:0, 47:24, 71:48, 95:72
+     - ``im1``, ``im2``, ``x``, ``f``
+     - configuration
+   * - ``u_leaf_ls_curve``
+     - 23:0, 24, 25
+     - ``is``, enable, real-time enable
+     - configuration
+   * - ``u_leaf_rt_state``
+     - 23:0, 55:24
+     - bytes left ``b``, real-time bytes served
+     - runtime
+   * - ``u_leaf_ls_state``
+     - 31:0, 63:32, 79:64, 95:80
+     - decisions, bytes decided, rejected enqueues, ignored head events
+     - runtime
+
+The aggregate rows hold four classes each, class ``i`` of aggregate ``a``
+being class ``4a + i``. They are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Field
+     - Kind
+   * - ``u_et_dl``
+     - 64i + 31 : 64i
+     - ``e`` of class ``i``
+     - runtime
+   * - ``u_et_dl``
+     - 64i + 63 : 64i + 32
+     - ``d`` of class ``i``
+     - runtime
+   * - ``u_leaf_vt``
+     - 56i + 31 : 56i
+     - ``vt`` of class ``i``
+     - runtime
+   * - ``u_leaf_vt``
+     - 56i + 55 : 56i + 32
+     - copy of ``is`` of class ``i``
+     - configuration
+   * - ``u_agg``
+     - 23:0
+     - aggregate ``is``
+     - configuration
+   * - ``u_agg``
+     - 55:24
+     - aggregate ``vt``
+     - runtime
+   * - ``u_agg``
+     - 56 + 49i + 13 : 56 + 49i
+     - head length of class ``i``
+     - runtime
+   * - ``u_agg``
+     - 56 + 49i + 27 : 56 + 49i + 14
+     - next length of class ``i``
+     - runtime
+   * - ``u_agg``
+     - 56 + 49i + 37 : 56 + 49i + 28
+     - ``q`` of class ``i``
+     - runtime
+   * - ``u_agg``
+     - 56 + 49i + 47 : 56 + 49i + 38
+     - ``u`` of class ``i``
+     - runtime
+   * - ``u_agg``
+     - 56 + 49i + 48
+     - generation of class ``i``
+     - runtime
+   * - ``u_agg``
+     - 252 + i
+     - copy of the real-time enable of class ``i``
+     - configuration
+
+Runtime fields are marked valid by 256 class and 64 aggregate state-valid
+flip-flops, cleared by the core reset. A runtime field read while its flag is
+clear is taken as 0, and the first operation that writes the class or
+aggregate sets the flag and writes every runtime field of it. Curves therefore
+survive a core reset, no memory sweep is needed, and power-up contents never
+reach a decision. The counters of ``u_leaf_ls_state`` wrap, except the
+rejected and ignored counts, which saturate.
+
+7. Class State
+==============
+
+Each class has the occupancy ``q``, the backlog ``u``, a head and a next
+length and a generation bit, as the interface document defines them. The
+number of recorded lengths of undecided packets is derived, not stored::
+
+    n = max(0, min(q, 2) - (q - u))
+
+The head length is valid when ``n`` is 1 or more, and the next length when
+``n`` is 2. A length is recorded at position ``n`` (head when ``n`` is 0, next
+when it is 1). A decision moves the next length to the head.
+
+Two flags of each class are kept in flip-flops and updated by every operation
+that writes the class: active (``u`` above 0) and selectable (``u`` above 0
+and ``n`` 1 or more). They are cleared by the core reset.
+
+8. Event Operations
+===================
+
+8.1 Intake and issue
+--------------------
+
+An event is accepted into a 16-entry FIFO. ``evt_ready`` is high while the
+FIFO holds fewer than 16 entries and the core is out of reset. An event that is
+dropped (interface, section 3) is counted and not stored. An event accepted on
+a rising edge can be issued in the cycle that follows that edge.
+
+EVT1 is issued in D0. It takes the oldest event in the FIFO, and also the
+second oldest when that is present in D0 and names the same class. EVT2 is
+issued in D1. It takes the oldest remaining event if it names a class other
+than EVT1's, and also the one after it when that is present in D1 and names
+the same class. Otherwise EVT2 stays idle and the event waits. Events are so
+always served in the order of acceptance, and at least two are served in each
+interval in which the FIFO holds two or more at the start of D0.
+
+8.2 Bookkeeping
+---------------
+
+An operation applies its one or two events to the class state in order, as the
+interface document, section 3, gives, starting from ``S(k)``. It then updates
+the curve state: by activation (section 8.4) if the class was inactive in
+``S(k)`` or the operation holds a flush, and is backlogged after the events;
+otherwise by a new deadline (section 8.5) if the class was not selectable in
+``S(k)`` and is selectable after the events. The active and selectable flags
+are then set from the final state.
+
+8.3 Aggregate least virtual times
+---------------------------------
+
+Two least virtual times are used on activation and by the sweep, both taken
+from ``S(k)`` and the interval's own search:
+
+* ``vmin_a``, the least ``vt`` among the other active classes of the
+  aggregate, for a class, or among all its active classes, for the sweep.
+  It is absent when there are none.
+* ``vmin_k``, the virtual time of the aggregate found by the link-sharing
+  search of interval ``k`` (section 9.2). It is absent when the search found
+  none.
+
+8.4 Activation
+--------------
+
+Activation makes the deadline curve the exact minimum of the old curve and a
+new curve anchored at ``(now(k), c)``, as in the HFSC runtime update, where
+``c`` is the real-time service so far. A minimum of service curves is a
+maximum of their inverses, so the new deadline needs no divider. With ``h``
+the head length, ``e0``, ``d0`` and ``b0`` the stored values, and ``t`` the
+time ``now(k)``::
+
+    if the class state is not valid:
+        e = t
+        b = x
+        d = t + seg(h, x)
+    else if e0 is later than t:
+        e = e0
+        b = b0
+        d = the greater of t + seg(h, x) and e0 + seg(h, b0)
+    else:
+        dt = min(t - e0, 2^24 - 1)
+        e  = t
+        b  = min(x, b0 + ((dt * f) >> 16))
+        d  = the greater of t + seg(h, x) and e0 + seg(h, b0)
+
+The deadline uses the old ``b0`` in the second term, because that term is the
+old curve's own inverse. When no length is recorded yet, ``e`` and ``b`` are
+set and ``d`` waits for section 8.5. The segments use the class's ``seg`` with
+``b0`` for the old curve and ``x`` for the new one.
+
+The virtual time is raised to at least ``vmin_a``::
+
+    vt = vmin_a    if the state is not valid, or vmin_a is later than vt
+    vt = 0         if the state is not valid and vmin_a is absent
+    vt unchanged   otherwise
+
+If no class of the aggregate was active in ``S(k)``, the aggregate is
+activated too: its ``vt`` is raised to ``vmin_k`` by the same rule, and its
+state-valid flag is set.
+
+8.5 New deadline
+----------------
+
+A class that becomes selectable without activation, because a head event or
+an enqueue records its head length, gets ``d = e + seg(h, b)`` from its stored
+``e`` and ``b``.
+
+9. Decisions
+============
+
+9.1 Summaries
+-------------
+
+Each aggregate has a real-time summary and a link-sharing summary in
+registers. A summary is rebuilt from the newest copy of the aggregate's rows
+whenever an operation writes them, and is then used from the next interval's
+search. With ``t`` the time of that next interval, a class is a candidate when
+it is selectable and real-time enabled, and eligible when it is a candidate
+and ``e`` is not later than ``t``. The real-time summary holds:
+
+* the best entry: the least ``d`` among the eligible classes, with the class
+  index,
+* the next entry: the least ``e`` among the candidates that are not eligible,
+  with its ``d`` and class index,
+* the pending count: the other candidates that are not eligible,
+* the refresh flag, cleared by the rebuild.
+
+The link-sharing summary holds the aggregate ``vt``, whether any class of the
+aggregate is selectable, and the index of the selectable class with the least
+``vt``. Ties go to the lower class index. The comparisons over four classes
+run as a tree: classes 0 and 1, classes 2 and 3, and then the two winners.
+
+9.2 Search and choice
+---------------------
+
+The real-time search finds the least best-entry deadline over the 64
+summaries, and the link-sharing search the least aggregate ``vt`` over the
+aggregates with a selectable class. Both are binary trees over the aggregate
+index, pairing entries ``2j`` and ``2j + 1`` at each level, with ties going to
+the lower index. They take two levels per cycle in D0 to D2, and their results
+are registered at the end of D2.
+
+The interval makes a decision when the decision buffer held at most one entry
+at the start of D0, and either search found an entry. A real-time result wins
+over a link-sharing one. The winner is the real-time summary's best class, or
+the link-sharing summary's least-``vt`` class. A flush of the winner in EVT1 or
+EVT2 of the same interval suppresses the decision. DEC reads the winner's rows
+in D3 and registers the decision at the end of D4.
+
+An enqueue to an idle class is issued as EVT1 when it is accepted on the
+edge that starts D0, as EVT2 when it is accepted on the edge that starts D1,
+and otherwise as EVT1 of the next interval. Its summary is written by D5 and searched in the next
+interval, whose decision is registered at the end of its D4 and taken on the
+edge after. The latency is so 14 cycles for an event accepted on the edge
+that starts D0, 13 for the edge that starts D1, and 22 minus its phase for
+the edges that start D2 to D7, which is 20 cycles at most.
+
+9.3 Promotion and refresh
+-------------------------
+
+At the end of D7, each summary that DEC does not rebuild promotes its next
+entry when the entry's ``e`` is not later than ``now(k + 1)``. The promoted
+entry replaces the best entry when there is none, or when its ``d`` is earlier;
+a tie keeps the best entry. The next entry is then empty, and if the pending
+count is above 0 the refresh flag is set. A refresh rebuilds the summary from
+the rows, so one refresh finds every class that has become eligible.
+
+One refresh slot per interval keeps up on average but not at every instant:
+when many aggregates promote in one interval, the last of them waits one
+interval for each refresh ahead of it. The model follows the same rule.
+
+9.4 Decision update
+-------------------
+
+With ``w`` the winner, ``h`` its head length, and its values from ``S(k)``
+except ``q``, ``u`` and the recorded lengths, which are taken after EVT1 and
+EVT2 of the group::
+
+    real time:    e' = d,  b' = b - min(h, b),  real-time bytes += h
+    link sharing: e' = e,  b' = b
+    both:         vt' = vt + T(h, is)
+                  aggregate vt' = aggregate vt + T(h, aggregate is)
+                  u' = u - 1, head' = next, next' = 0
+                  d' = e' + seg(next, b')    if n was 2, else d unchanged
+                  decisions += 1, bytes decided += h
+
+The ``vt`` update uses the class's slope copy in ``u_leaf_vt``. Real-time
+service also advances the virtual times, as in HFSC.
+
+10. Background Operations
+=========================
+
+10.1 AUX slot
+-------------
+
+The AUX slot of interval ``k`` is the sweep when ``k`` is a multiple of four.
+Otherwise it serves a pending table command or ``TIME`` write from the APB
+crossing, and failing that a refresh of the lowest-numbered aggregate with its
+refresh flag set. The interval counter ``k`` restarts with the core reset. A
+table command waits at most two intervals for its slot.
+
+10.2 Sweep
+----------
+
+The sweep visits aggregate ``(k / 4) mod NUM_AGGREGATES``, so every aggregate
+once in ``4 * NUM_AGGREGATES`` intervals, 2,048 cycles at 64. It bounds every
+stored time to 2^30 units from its reference, so that the modulo compares
+stay valid for classes that are idle or stalled for any length of time. With
+``D = 2^30`` and ``t = now(k)``, for each class of the aggregate whose state is
+valid and that no other operation of the group acts on::
+
+    e  = t - D        if t - e is above D
+    d  = t - D        if t - d is above D
+    vt = vmin_a - D   if vmin_a - vt is above D
+    vt = vmin_a + D   if vt - vmin_a is above D
+
+where differences are taken modulo 2^32 as signed values and the ``vt`` rules
+apply only when ``vmin_a`` is present (taken over all active classes of the
+aggregate). The aggregate ``vt`` is bounded to ``vmin_k`` in the same way
+when its state is valid, ``vmin_k`` is present and no other operation of the
+group acts on the aggregate.
+
+The lead bound covers virtual times that run ahead. A class with a small
+link-sharing rate that is served alone at the link rate advances its virtual
+time by up to 2^18 units a cycle, so the decided byte rate of the link, 100
+Gb/s, is the operating limit under which 2^30 units of lead hold every compare.
+
+10.3 Configuration
+------------------
+
+A class write writes both curve rows, the slope copy in ``u_leaf_vt`` and the
+real-time enable copy in ``u_agg``. An aggregate write writes the aggregate
+slope in ``u_agg``. A read loads the results from ``S(k)``. A ``TIME`` write
+sets ``now(k + 1)``. Configuration never writes runtime fields.
+
+11. Throughput
+==============
+
+A class stays selectable after its decision when its next length is recorded.
+For one class alone, the head event of the decision of interval ``j`` must be
+served in group ``j + 1``, so that the decision of interval ``j + 2`` finds a
+recorded length. The decision of interval ``j`` is taken on the edge that
+starts D6 of ``j``. A head event accepted within two cycles after it is still
+taken by EVT1 of ``j + 1``, together with an enqueue of the same class ahead
+of it. This is the queue manager's turnaround for full rate.
+
+Each interval serves at least two events, one enqueue and one head event per
+decision. The decision buffer has two entries, and a decision is started only
+when it has room, so a stall of ``dec_ready`` only pauses the slice.
+
+12. Reset Behaviour
+===================
+
+The core enters reset on the second ``clk_core`` edge after ``rst_core_n``
+falls. All of its registers are cleared on the next edge, including the
+operation pipeline, so a memory write either completed before that edge or
+does not happen. Each operation writes all its rows in one cycle, so no row is
+left half updated. Curves are never runtime state, so they survive.
+
+The APB crossing registers on both sides are reset by both resets, each
+brought into its side through a synchronizer, so a reset of either side alone
+leaves no stray toggle. A core-in-reset status, synchronized into the APB
+domain, ends accesses at once with ``apb_pslverr``.
+
+The minimum lengths of the interface document cover two synchronizer stages
+and one clearing edge in every domain that a reset reaches, plus margin:
+``rst_core_n`` and ``rst_apb_n`` reach the APB domain, whose 10 ns clock needs
+30 ns, and ``rst_fabric_n`` reaches only the 1 ns fabric clock.
+
+13. Scan and Clock Gating
+=========================
+
+Scan shift runs all three clocks at 100 MHz on 16 chains. Each chain stays
+within one clock domain, so no lockup latch is needed. The planned split is
+13 core chains, 2 fabric chains of 576 flip-flops and 1 APB chain, fixed from
+the flip-flop counts of the first synthesis so that the longest chain is
+within 25% of the total divided by 16. Reset synchronizer flip-flops are the
+only non-scan registers, and no chain ends on a synchronizer's first stage.
+
+The summary registers of each aggregate sit behind a clock gate, enabled when
+the summary is rebuilt or promotes. Clock gates take ``scan_en`` on their test
+enable.
+
+14. Floorplan and Clocking
+==========================
+
+The floorplan follows the data flow from west to east. The event side is in
+the west half. Its four 256x128 macros (16.7 x 84 um) stand in two facing
+pairs, pins inward, with the curve-update logic in the channel of each pair.
+The decision side is in the east half. Its three 64x256 macros (33.3 x 46.8
+um) face the selectors and the decision pipeline, which lie between them.
+Event pins are on the south edge under the intake, and decision pins on the
+south edge under the decision pipeline. APB, clocks, resets and scan are on
+the north edge, with the APB logic under its pins.
+
+The 576-bit bus runs in a band along the north edge, on M4 and M6, so that it
+takes no horizontal tracks from the decision loop. Its pins are spread on M4
+and M6 at two-track spacing or more over the upper part of the west and east
+edges. Where the band crosses a macro it uses M6 alone. Stage one stands at
+the west end of the band and stage two at the east end, and only bus
+repeaters, fabric clock buffers and north-edge pin buffers are placed in the
+band.
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, stacked vias
+and a mesh on M8 and M9, with intermediate straps only where the drop requires
+them. IR drop is judged with feed points at the chip's bump pitch, and each
+SRAM is taken as 3 mW.
+
+The clock trees use buffers and inverters of drive 2 or higher. The SRAM
+clock pins are hung on the register tree of ``clk_core``, so that the macros
+and their registers see one insertion delay.
+
+15. Sizes and Margins
+=====================
+
+15.1 Outline
+------------
+
+The outline is a rectangle at 2.5:1, long side east-west, at 50% starting
+utilization, taken as standard cells plus macros over the core area. The
+macros measure 4 x 16.72 x 84.0 + 3 x 33.25 x 46.8 = 10,286 um2. With
+standard-cell area ``A`` from synthesis, the core area is
+``2 * (A + 10,286)`` and its height ``sqrt(area / 2.5)``. The flow computes
+both from the synthesized netlist. At the planning estimate of 7,000 um2 the
+core is about 294 x 118 um, which holds the 84 um macros under a bus band of
+about 30 um.
+
+15.2 Pin and band budget
+------------------------
+
+576 bus pins on one edge at two-track spacing need both M4 and M6: 288 pins a
+layer at a pitch of 0.096 um (M4) or 0.128 um (M6) take under 40 um of edge on
+each layer. The crossing takes about 390 ps of the 1000 ps fabric cycle,
+and the bus registers at the ports must see their clock within 30 ps of the
+fabric clock's mean across 294 um.
+
+15.3 Loop timing
+----------------
+
+One 32-bit compare-and-select level takes about 335 ps in LVT at the slow
+corner. Two levels per cycle use about 85% of the period, so the search needs
+no SLVT cells, and SLVT stays below its 32% share.
+
+16. Verification
+================
+
+The testbench is self-checking and compares every decision with an
+interval-stepped reference model of sections 5 to 10. Its runs, the
+design-review cases that each covers and the figures it prints are listed in
+the design review document. Figures named ``decision_interval_cycles`` and
+``event_latency_cycles`` are printed by every backlogged and every latency run,
+and are bounded at 8 and 20.
