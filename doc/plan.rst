@@ -554,9 +554,12 @@ a tie keeps the best entry. The next entry is then empty, and if the pending
 count is above 0 the refresh flag is set. A refresh rebuilds the summary from
 the rows, so one refresh finds every class that has become eligible.
 
-One refresh slot per interval keeps up on average but not at every instant:
-when many aggregates promote in one interval, the last of them waits one
-interval for each refresh ahead of it. The model follows the same rule.
+The refresh slot keeps up on average but not at every instant. When many
+aggregates promote in one interval, the last of them waits for every refresh
+ahead of it. Three intervals in four offer a refresh, so with no
+configuration pending a hidden eligible class is found within 86 intervals
+(64 refreshes) at 64 aggregates, sooner when another operation rebuilds its
+aggregate. The model follows the same rule.
 
 9.4 Decision update
 -------------------
