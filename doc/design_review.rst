@@ -133,7 +133,8 @@ The cases of the second review are given in the table below.
      - ``events``
    * - R2-2
      - When the summaries of all 64 aggregates promote in one interval, the
-       last hidden eligible class waits about 32 intervals for its refresh.
+       last hidden eligible class waits for the 63 refreshes ahead of it, up
+       to 86 intervals.
      - medium
      - Not fixed. Keeping every class's times in registers would add about
        16,000 flip-flops and 450 comparators. The plan states the rule and
