@@ -98,6 +98,7 @@ module sch_apb
   logic        error_reg;
   logic [31:0] rdata_reg;
 
+  // Transfer taken and not yet answered
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;

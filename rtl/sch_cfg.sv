@@ -97,6 +97,7 @@ module sch_cfg
   logic        aggregate_in_range;
   logic        access_error;
   logic        command_write;
+  logic        command_start;
 
   assign word         = request_addr[6:2];
   assign word_aligned = request_addr[15:7] == '0 && request_addr[1:0] == '0;
@@ -173,6 +174,9 @@ module sch_cfg
   assign command_write = request_write
                       && (word == WORD_TIME || word == WORD_LEAF_CMD || word == WORD_AGG_CMD);
 
+  // A command holds the answer until the engine has run it
+  assign command_start = start && command_write && !access_error;
+
   // --------------------------------------------------------------------------
   // Crossing state
   // --------------------------------------------------------------------------
@@ -183,7 +187,7 @@ module sch_cfg
     if (rst || rst_apb) begin
       ack_toggle <= 1'b0;
       serving    <= 1'b0;
-    end else if (start && !access_error && command_write) begin
+    end else if (command_start) begin
       serving    <= 1'b1;
     end else if (start) begin
       ack_toggle <= ~ack_toggle;
@@ -196,7 +200,7 @@ module sch_cfg
   // The response has no reset. A core reset that arrives after the answer
   // has left must not change the data that the APB side is about to take.
   always_ff @(posedge clk) begin
-    if (start && !(command_write && !access_error)) begin
+    if (start && !command_start) begin
       response_rdata <= access_error || request_write ? '0 : read_data;
       response_error <= access_error;
     end else if (serving && cmd_done) begin
@@ -216,7 +220,7 @@ module sch_cfg
       cmd_index    <= '0;
       leaf_command <= '0;
       agg_command  <= '0;
-    end else if (start && !access_error && command_write) begin
+    end else if (command_start) begin
       cmd_valid <= 1'b1;
       case (word)
         WORD_TIME: begin
@@ -239,7 +243,7 @@ module sch_cfg
   end
 
   always_ff @(posedge clk) begin
-    if (start && request_write && word == WORD_TIME) begin
+    if (command_start && word == WORD_TIME) begin
       cmd_time <= request_wdata;
     end
   end
