@@ -189,7 +189,7 @@ package sch_pkg;
   function automatic logic time_before(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] difference;
     difference = a - b;
-    return difference[31];
+    return difference >= 32'h8000_0000;
   endfunction
 
   function automatic logic [31:0] time_later_of(input logic [31:0] a, input logic [31:0] b);
