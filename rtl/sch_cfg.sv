@@ -102,11 +102,15 @@ module sch_cfg
   assign word         = request_addr[6:2];
   assign word_aligned = request_addr[15:7] == '0 && request_addr[1:0] == '0;
 
-  if (NUM_AGGREGATES < MAX_AGGREGATES) begin : gen_range_check
-    assign class_in_range     = request_wdata[7:0] < 8'(LEAVES_PER_AGG * NUM_AGGREGATES);
+  if (LEAVES_PER_AGG * NUM_AGGREGATES < MAX_CLASSES) begin : gen_class_check
+    assign class_in_range = request_wdata[7:0] < 8'(LEAVES_PER_AGG * NUM_AGGREGATES);
+  end else begin : gen_all_classes
+    assign class_in_range = 1'b1;
+  end
+
+  if (NUM_AGGREGATES < MAX_AGGREGATES) begin : gen_aggregate_check
     assign aggregate_in_range = request_wdata[5:0] < 6'(NUM_AGGREGATES);
-  end else begin : gen_full_range
-    assign class_in_range     = 1'b1;
+  end else begin : gen_all_aggregates
     assign aggregate_in_range = 1'b1;
   end
 
