@@ -99,6 +99,9 @@ module sch_cfg
   logic        command_write;
   logic        command_start;
 
+  logic [3:0]   result_index;
+  logic [511:0] result_words;
+
   assign word         = request_addr[6:2];
   assign word_aligned = request_addr[15:7] == '0 && request_addr[1:0] == '0;
 
@@ -113,6 +116,10 @@ module sch_cfg
   end else begin : gen_all_aggregates
     assign aggregate_in_range = 1'b1;
   end
+
+  // Padded to 16 words, so that no index runs past the end
+  assign result_index = 4'(word - WORD_RESULT0);
+  assign result_words = {192'b0, results};
 
   // Read data and access rights
   always_comb begin
@@ -162,7 +169,7 @@ module sch_cfg
       end
       default: begin
         if (word >= WORD_RESULT0 && word <= WORD_RESULT9) begin
-          read_data = results[32 * (word - WORD_RESULT0) +: 32];
+          read_data = result_words[32 * result_index +: 32];
         end else begin
           mapped = 1'b0;
         end
