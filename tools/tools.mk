@@ -1,0 +1,51 @@
+# ==============================================================================
+# tools.mk
+# Tool names, command lines and tool rules
+# ==============================================================================
+
+# ==============================================================================
+# Tools
+# ==============================================================================
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+THREADS ?= 8
+
+# A layout stage script, with its log as the first word
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# The netlist, its reports and the stages that guide the equivalence check
+$(NETLIST): $(FLOW_DIR)/synth.sum
+	@mkdir -p $(FLOW_DIR)/synth
+	$(SYNTH) tools/synth.tcl $(TECH) $(FLOW_DIR)/synth $(TOP) $(FUNC_SDC) $(RTL_FILES) \
+	    > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
+	@grep -h "FLOW-040" $(FLOW_DIR)/synth/synth.log
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# The checker refuses linked paths and inputs in its own folder, so it runs
+# in the real build folder with its inputs one folder below.
+EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
+MACRO_LIBS = $(shell echo 'source $(TECH); puts $$::tech(lib_macros)' | tclsh)
+
+equiv: $(FLOW_DIR)/4_place.odb $(NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(MACRO_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
+	FLOW_DIR=$(FLOW_DIR) FLOW_TECH=$(TECH) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	    $(PNR_RUN) $(EQUIV_DIR)/netlist.log tools/equiv_netlist.tcl > /dev/null
+	sh tools/equiv_job.sh $(TECH) $(TOP) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; tail -5 equiv.log; exit $$status
+
+.PHONY: equiv
