@@ -1,0 +1,89 @@
+# ==============================================================================
+# Makefile
+# Build targets of chonburi_sch
+# ==============================================================================
+
+TOP       := chonburi_sch
+FLOW_DIR  ?= build/flow
+FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+TECH      := $(FLOW_DIR)/tech/platform.tcl
+NETLIST   := $(FLOW_DIR)/synth/$(TOP).v
+
+# The layout scripts find their inputs through these
+export FLOW_DIR
+export FLOW_SDC     = $(FUNC_SDC)
+export FLOW_TECH    = $(TECH)
+export FLOW_NETLIST = $(NETLIST)
+export FLOW_THREADS = $(THREADS)
+
+all: place
+
+include tools/tools.mk
+
+# ==============================================================================
+# Stage inputs
+# ==============================================================================
+
+# A stage runs again only when the content of its inputs changes. Each
+# stage's .sum file lists their checksums and is rewritten only when they
+# differ, so its time stamp follows the content and not the file dates.
+LAYOUT_LIB   := flow/lib/common.tcl flow/settings/common.tcl
+INPUTS_tech      := flow/tech/setup.tcl
+INPUTS_synth     := $(TECH) tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
+INPUTS_floorplan := $(NETLIST) $(LAYOUT_LIB) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl $(FUNC_SDC)
+INPUTS_pdn       := $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_LIB) flow/pdn.tcl flow/settings/pdn.tcl
+INPUTS_place     := $(FLOW_DIR)/3_pdn.odb $(LAYOUT_LIB) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl $(FUNC_SDC)
+
+.SECONDEXPANSION:
+$(FLOW_DIR)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ==============================================================================
+# Technology
+# ==============================================================================
+
+$(TECH): $(FLOW_DIR)/tech.sum
+	tclsh flow/tech/setup.tcl $(FLOW_DIR)/tech
+
+# ==============================================================================
+# Layout stages
+# ==============================================================================
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	FLOW_STAGE=floorplan $(PNR_RUN) $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+	@grep -h "^floorplan:\|^scan swap:" $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.sum
+	FLOW_STAGE=pdn $(PNR_RUN) $(FLOW_DIR)/pdn.log flow/pdn.tcl > /dev/null
+
+$(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.v &: $(FLOW_DIR)/place.sum
+	FLOW_STAGE=place $(PNR_RUN) $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
+	@head -3 $(FLOW_DIR)/reports/4_place.rpt
+
+tech: $(TECH)
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+.PHONY: all tech synth floorplan pdn place
+
+# ==============================================================================
+# Pictures
+# ==============================================================================
+
+PICTURE_STAGE ?= 4_place
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def \
+	    PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE).png PICTURE_RESOLUTION=0.25 \
+	    openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+.PHONY: picture
