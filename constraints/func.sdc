@@ -129,6 +129,11 @@ set reset_ports [get_ports {rst_core_n rst_fabric_n rst_apb_n}]
 set_max_delay -ignore_clock_latency 1000 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# rst_apb_n also masks the APB outputs without a register, so that no
+# transfer completes during reset. That path gets the APB cycle less the
+# output budget.
+set_max_delay -ignore_clock_latency 6000 -from [get_ports rst_apb_n] -to $apb_outputs
+
 # ==============================================================================
 # APB and core crossing
 # ==============================================================================
