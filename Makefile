@@ -87,3 +87,30 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	    openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 .PHONY: picture
+
+# ==============================================================================
+# Own checks
+# ==============================================================================
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LEFS    := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_64x256.lef
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	python3 scripts/floorplan_check.py --netlist $(NETLIST) --placed $(FLOW_DIR)/4_place.def --lef $(LEFS)
+
+# The same check on a layout that breaks the targets, which it must refuse
+check-floorplan-bad:
+	python3 scripts/floorplan_check.py --netlist tests/cases/floorplan_bad.v \
+	    --placed tests/cases/floorplan_bad.def --lef $(LEFS) > $(FLOW_DIR)/floorplan_bad.log; \
+	    status=$$?; cat $(FLOW_DIR)/floorplan_bad.log; test $$status -eq 1
+	grep -q "do not face each other" $(FLOW_DIR)/floorplan_bad.log
+	grep -q "pins on a wrong side or layer" $(FLOW_DIR)/floorplan_bad.log
+	grep -q "chain 0 does not run" $(FLOW_DIR)/floorplan_bad.log
+
+# Cells, area, utilization and Vt shares of the placed design
+figures: $(FLOW_DIR)/4_place.odb
+	python3 scripts/layout_figures.py --def $(FLOW_DIR)/4_place.def --lef $(LEFS) --max-slvt 32
+
+.PHONY: check-floorplan check-floorplan-bad figures
