@@ -57,9 +57,9 @@ module sch_rt_select
   for (genvar a = 0; a < NUM_AGGREGATES; a++) begin : g_aggregate
     rt_summary_t summary_q;
     logic        refresh_q;
-    rt_summary_t promoted;
     logic        rebuild;
     logic        due;
+    logic        next_first;
     logic        enable;
     logic        gated_clk;
 
@@ -70,16 +70,8 @@ module sch_rt_select
     assign due     = promote && summary_q.next_valid && !time_before(now_next, summary_q.next_eligible);
     assign enable  = rst || rebuild || due;
 
-    // Promotion of the next entry
-    always_comb begin
-      promoted            = summary_q;
-      promoted.next_valid = 1'b0;
-      if (!summary_q.best_valid || time_before(summary_q.next_deadline, summary_q.best_deadline)) begin
-        promoted.best_valid    = 1'b1;
-        promoted.best_deadline = summary_q.next_deadline;
-        promoted.best_leaf     = summary_q.next_leaf;
-      end
-    end
+    // A promoted entry displaces the best one only if strictly earlier
+    assign next_first = !summary_q.best_valid || time_before(summary_q.next_deadline, summary_q.best_deadline);
 
     sch_clock_gate u_clock_gate (
       .clk         (clk),
@@ -88,16 +80,31 @@ module sch_rt_select
       .gated_clk   (gated_clk)
     );
 
-    // The clock runs only on reset, rebuild or promotion, so the data fields
-    // need no hold path and only the valid bits and the flag are reset.
+    // The next fields load the build bus on every gated clock, because after a
+    // promotion they are unused until the following rebuild. This saves the
+    // hold multiplexer on 68 bits of each aggregate.
     always_ff @(posedge gated_clk) begin
+      summary_q.next_eligible <= build_rt.next_eligible;
+      summary_q.next_deadline <= build_rt.next_deadline;
+      summary_q.next_leaf     <= build_rt.next_leaf;
+      summary_q.pending       <= build_rt.pending;
+
       if (rebuild) begin
-        summary_q <= build_rt;
-        refresh_q <= 1'b0;
+        summary_q.best_valid    <= build_rt.best_valid;
+        summary_q.best_deadline <= build_rt.best_deadline;
+        summary_q.best_leaf     <= build_rt.best_leaf;
+        summary_q.next_valid    <= build_rt.next_valid;
+        refresh_q               <= 1'b0;
       end else begin
-        summary_q <= promoted;
-        refresh_q <= refresh_q || summary_q.pending != 2'd0;
+        if (next_first) begin
+          summary_q.best_valid    <= 1'b1;
+          summary_q.best_deadline <= summary_q.next_deadline;
+          summary_q.best_leaf     <= summary_q.next_leaf;
+        end
+        summary_q.next_valid <= 1'b0;
+        refresh_q            <= refresh_q || summary_q.pending != 2'd0;
       end
+
       if (rst) begin
         summary_q.best_valid <= 1'b0;
         summary_q.next_valid <= 1'b0;
