@@ -24,6 +24,29 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every input is driven by BUFx4_ASAP7_75t_R and every output drives 4 fF
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports take their chain's clock in both modes
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Shift mode gives every other port 40% of the 10 ns cycle
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
