@@ -34,13 +34,13 @@ $(NETLIST): $(FLOW_DIR)/synth.sum
 # The checker refuses linked paths and inputs in its own folder, so it runs
 # in the real build folder with its inputs one folder below.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
-MACRO_LIBS = $(shell echo 'source $(TECH); puts $$::tech(lib_macros)' | tclsh)
+REF_LIBS = $(shell echo 'source $(TECH); puts [concat $$::tech(lib_slow) $$::tech(lib_macros)]' | tclsh)
 
 equiv: $(FLOW_DIR)/4_place.odb $(NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(MACRO_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(REF_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	FLOW_DIR=$(FLOW_DIR) FLOW_TECH=$(TECH) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
 	    $(PNR_RUN) $(EQUIV_DIR)/netlist.log tools/equiv_netlist.tcl > /dev/null
