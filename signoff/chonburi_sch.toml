@@ -52,11 +52,11 @@ output_ns = [0.0, 4.0]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["sim/fakeram7_64x256.v"]
 
 # ------------------------------------------------------------------------------
 # Crossings
