@@ -9,4 +9,8 @@ foreach lef [concat $::tech(lef_cells) $::tech(lef_macros)] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+# The power grid covers the cells, so it is left out
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)

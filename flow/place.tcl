@@ -98,7 +98,10 @@ proc bus_members {block} {
         } elseif {[regexp {^(apb_|rst_|scan_)} $name] && [$bterm getIoType] eq "INPUT"} {
             set members(band) [concat $members(band) [lrange [repeaters_after $net] 0 0]]
         } elseif {[regexp {^(apb_|scan_)} $name]} {
-            set members(band) [concat $members(band) [lrange [repeaters_before $net] 0 0]]
+            set driver [lindex [repeaters_before $net] 0]
+            if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                lappend members(band) $driver
+            }
         }
     }
     foreach side {west east band} {

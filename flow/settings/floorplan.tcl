@@ -10,9 +10,11 @@ set ::settings(core_margin)      2.16
 
 # West half, in um from the core's west edge. Each pair of 256x128 macros
 # faces inward over a channel for the curve update logic, and the two
-# channels share what the gaps leave of the half.
-set ::settings(west_gap)         15.0
-set ::settings(pair_gap)         16.0
+# channels share what the gaps leave of the half. The first macro stands
+# on the west edge, and the gap between the pairs holds the intake, so it
+# must keep rows of 14 um beside the keep-outs.
+set ::settings(west_gap)         0.0
+set ::settings(pair_gap)         20.0
 set ::settings(channel_least)    14.0
 
 # East half, in um. The east margin leaves room for the second bus stage
