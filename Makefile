@@ -7,7 +7,7 @@ TOP       := chonburi_sch
 FLOW_DIR  ?= build/flow
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 TECH      := $(FLOW_DIR)/tech/platform.tcl
 NETLIST   := $(FLOW_DIR)/synth/$(TOP).v
