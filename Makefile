@@ -114,3 +114,13 @@ figures: $(FLOW_DIR)/4_place.odb
 	python3 scripts/layout_figures.py --def $(FLOW_DIR)/4_place.def --lef $(LEFS) --max-slvt 32
 
 .PHONY: check-floorplan check-floorplan-bad figures
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Constraints and taps of the placed layout, before routing
+signoff-early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/4_place.def
+
+.PHONY: signoff-early

@@ -14,6 +14,6 @@ set ::settings(port_buffer)      BUFx4_ASAP7_75t_L
 set ::settings(scan_chains)      {clk_core 13 clk_fabric 2 clk_apb 1}
 
 # Placement and repair
-set ::settings(place_density)    0.62
+set ::settings(place_density)    0.64
 set ::settings(slew_margin)      10
 set ::settings(cap_margin)       10
