@@ -53,7 +53,7 @@ The findings of the first review are given in the table below.
        time past an idle sibling, which is then starved.
      - high
      - A sweep bounds every stored time to 2^30 units from its reference,
-       visiting every aggregate once per 2,048 cycles. The decided byte rate
+       visiting every aggregate once per 1,536 cycles at 48 aggregates. The decided byte rate
        of the link is the operating limit. The time base is loadable.
      - ``wrap``
    * - DR-4
@@ -132,9 +132,9 @@ The cases of the second review are given in the table below.
        recognized.
      - ``events``
    * - R2-2
-     - When the summaries of all 64 aggregates promote in one interval, the
-       last hidden eligible class waits for the 63 refreshes ahead of it, up
-       to 86 intervals.
+     - When the summaries of every aggregate promote in one interval, the
+       last hidden eligible class waits for every refresh ahead of it, up to
+       64 intervals at 48 aggregates.
      - medium
      - Not fixed. Keeping every class's times in registers would add about
        16,000 flip-flops and 450 comparators. The plan states the rule and

@@ -27,10 +27,13 @@ follows are given in the slice interface document. This plan fixes the
 scheduling rules, the timing of every memory access, the floorplan and the
 clocking.
 
-The number of aggregates is the parameter ``NUM_AGGREGATES``. The plan is 64;
+The number of aggregates is the parameter ``NUM_AGGREGATES``. The plan was 64;
 48 to 64 are accepted at the same decision rate, and the value is set from the
-cell count of the first synthesis. The memories hold 64 aggregates, so values
-above 64 would need deeper macros.
+cell count of the first synthesis to come nearest 50,000 cells. That synthesis
+counted 77,005 cells (18,234 registers) at 64 aggregates and 65,919 cells
+(15,412 registers) at 48, so the slice is built with 48 aggregates and 192
+classes. The memories hold 64 aggregates, so values above 64 would need
+deeper macros, and rows 48 to 63 are unused.
 
 2. Clocks, Resets and Modes
 ===========================
@@ -522,7 +525,8 @@ run as a tree: classes 0 and 1, classes 2 and 3, and then the two winners.
 9.2 Search and choice
 ---------------------
 
-The real-time search finds the least best-entry deadline over the 64
+The real-time search finds the least best-entry deadline over the
+``NUM_AGGREGATES``
 summaries, and the link-sharing search the least aggregate ``vt`` over the
 aggregates with a selectable class. Both are binary trees over the aggregate
 index, pairing entries ``2j`` and ``2j + 1`` at each level, with ties going to
@@ -557,9 +561,9 @@ the rows, so one refresh finds every class that has become eligible.
 The refresh slot keeps up on average but not at every instant. When many
 aggregates promote in one interval, the last of them waits for every refresh
 ahead of it. Three intervals in four offer a refresh, so with no
-configuration pending a hidden eligible class is found within 86 intervals
-(64 refreshes) at 64 aggregates, sooner when another operation rebuilds its
-aggregate. The model follows the same rule.
+configuration pending a hidden eligible class is found within
+``ceil(4 * NUM_AGGREGATES / 3)`` intervals (64 at 48 aggregates), sooner when
+another operation rebuilds its aggregate. The model follows the same rule.
 
 9.4 Decision update
 -------------------
@@ -595,7 +599,8 @@ table command waits at most two intervals for its slot.
 ----------
 
 The sweep visits aggregate ``(k / 4) mod NUM_AGGREGATES``, so every aggregate
-once in ``4 * NUM_AGGREGATES`` intervals, 2,048 cycles at 64. It bounds every
+once in ``4 * NUM_AGGREGATES`` intervals, 1,536 cycles at 48 and 2,048 at 64.
+It bounds every
 stored time to 2^30 units from its reference, so that the modulo compares
 stay valid for classes that are idle or stalled for any length of time. With
 ``D = 2^30`` and ``t = now(k)``, for each class of the aggregate whose state is

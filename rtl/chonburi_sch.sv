@@ -6,7 +6,7 @@
 module chonburi_sch
   import sch_pkg::*;
 #(
-  parameter int NUM_AGGREGATES = 64
+  parameter int NUM_AGGREGATES = 48
 ) (
   // Clocks and resets
   input  logic         clk_core,
