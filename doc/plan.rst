@@ -526,8 +526,7 @@ run as a tree: classes 0 and 1, classes 2 and 3, and then the two winners.
 ---------------------
 
 The real-time search finds the least best-entry deadline over the
-``NUM_AGGREGATES``
-summaries, and the link-sharing search the least aggregate ``vt`` over the
+``NUM_AGGREGATES`` summaries, and the link-sharing search the least aggregate ``vt`` over the
 aggregates with a selectable class. Both are binary trees over the aggregate
 index, pairing entries ``2j`` and ``2j + 1`` at each level, with ties going to
 the lower index. They take two levels per cycle in D0 to D2, and their results
