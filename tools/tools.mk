@@ -49,3 +49,13 @@ equiv: $(FLOW_DIR)/4_place.odb $(NETLIST)
 	    status=$$?; tail -5 equiv.log; exit $$status
 
 .PHONY: equiv
+
+# ==============================================================================
+# Simulation
+# ==============================================================================
+
+# A four-state run of a netlist with the kit's cell models, timing checks
+# off. Words: log, top, then sources and argument files (*.f).
+SIM_THREADS ?= 4
+sim_netlist = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(2) \
+    $(foreach file,$(3),$(if $(filter %.f,$(file)),-f $(file),$(file))) > $(1) 2>&1
