@@ -124,3 +124,56 @@ signoff-early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/4_place.def
 
 .PHONY: signoff-early
+
+# ==============================================================================
+# Netlist checks
+# ==============================================================================
+
+CHECK_DIR   := build/checks
+CELL_MODELS := $(CHECK_DIR)/cells/cells.f
+SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_64x256.v
+
+INPUTS_cells := scripts/cell_models.py
+
+$(CHECK_DIR)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Cell models for the LVT and SLVT names, copied from the kit's RVT models
+$(CELL_MODELS): $(CHECK_DIR)/cells.sum
+	python3 scripts/cell_models.py --out $(@D)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(FLOW_DIR)/4_place.v
+SCAN_REPORT  ?= $(FLOW_DIR)/reports/scan_chains.rpt
+SCAN_DIR     ?= $(CHECK_DIR)/scan
+
+# The trace may fail and the shift still runs, with the lengths of the
+# report, so that a broken chain shows in both.
+check-scan: $(CELL_MODELS)
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	-python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --map $(SCAN_DIR)/chains.map --plusargs $(SCAN_DIR)/chains.f | tee $(SCAN_DIR)/trace.log
+	timeout 900 $(call sim_netlist,$(SCAN_DIR)/shift.log,scan_shift_tb,$(CELL_MODELS) \
+	    $(SCAN_DIR)/chains.f $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv); \
+	    status=$$?; grep "^scan shift: chain.*checked" $(SCAN_DIR)/shift.log; exit $$status
+	grep -q "^scan chains: 16 of 16 chains traced" $(SCAN_DIR)/trace.log
+	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
+
+# A copy of the netlist with the scan input of one APB flop tied low,
+# which the check must refuse in the trace and in the shift
+check-scan-bad:
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	sed -f tests/cases/scan_broken.sed $(SCAN_NETLIST) > $(CHECK_DIR)/scan_bad/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(CHECK_DIR)/scan_bad/netlist.v
+	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(CHECK_DIR)/scan_bad/netlist.v \
+	    SCAN_DIR=$(CHECK_DIR)/scan_bad/run > $(CHECK_DIR)/scan_bad/check.log 2>&1
+	grep "^scan chains: chain 15 stops" $(CHECK_DIR)/scan_bad/check.log
+	grep "^scan shift: chain 15 .* [1-9][0-9]* wrong" $(CHECK_DIR)/scan_bad/check.log
+
+.PHONY: check-scan check-scan-bad
