@@ -177,3 +177,39 @@ check-scan-bad:
 	grep "^scan shift: chain 15 .* [1-9][0-9]* wrong" $(CHECK_DIR)/scan_bad/check.log
 
 .PHONY: check-scan check-scan-bad
+
+# ------------------------------------------------------------------------------
+# Outputs after reset
+# ------------------------------------------------------------------------------
+
+XRESET_NETLIST ?= $(NETLIST)
+XRESET_SOURCES ?= $(CELL_MODELS) $(XRESET_NETLIST)
+XRESET_DIR     ?= $(CHECK_DIR)/xreset
+XRESET_CYCLES  ?= 400
+XRESET_RTL     ?= $(or $(RTL_FILES),rtl/sch_pkg.sv $(filter-out rtl/sch_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# From an unknown start, with unknown memories, each reset held for its
+# minimum length
+check-xreset: $(CELL_MODELS)
+	@rm -rf $(XRESET_DIR)
+	@mkdir -p $(XRESET_DIR)
+	timeout 900 $(call sim_netlist,$(XRESET_DIR)/xreset.log,xreset_tb,$(SRAM_MODELS) \
+	    $(XRESET_SOURCES) tests/xreset_tb.sv +cycles=$(XRESET_CYCLES)); \
+	    status=$$?; grep "^xreset: .* samples" $(XRESET_DIR)/xreset.log; exit $$status
+	grep -q "^XRESET PASS" $(XRESET_DIR)/xreset.log
+
+# An RTL copy whose event FIFO occupancy has lost its reset, which the
+# check must refuse
+XRESET_BAD := $(CHECK_DIR)/xreset_bad
+
+check-xreset-bad:
+	@rm -rf $(XRESET_BAD)
+	@mkdir -p $(XRESET_BAD)/rtl
+	for file in $(XRESET_RTL); do sed -f tests/cases/xreset_no_reset.sed $$file > $(XRESET_BAD)/rtl/$$(basename $$file); done
+	! cmp -s rtl/sch_intake.sv $(XRESET_BAD)/rtl/sch_intake.sv
+	! $(MAKE) --no-print-directory check-xreset XRESET_DIR=$(XRESET_BAD)/run \
+	    XRESET_SOURCES="sim/ICGx1_ASAP7_75t_R.v $(addprefix $(XRESET_BAD)/rtl/,$(notdir $(XRESET_RTL)))" \
+	    > $(XRESET_BAD)/check.log 2>&1
+	grep "^xreset: *evt_ready .* [1-9][0-9]* unknown" $(XRESET_BAD)/check.log
+
+.PHONY: check-xreset check-xreset-bad
