@@ -213,3 +213,43 @@ check-xreset-bad:
 	grep "^xreset: *evt_ready .* [1-9][0-9]* unknown" $(XRESET_BAD)/check.log
 
 .PHONY: check-xreset check-xreset-bad
+
+# ------------------------------------------------------------------------------
+# Wire values
+# ------------------------------------------------------------------------------
+
+RC_FIT_LAYOUT ?= $(FLOW_DIR)/6_route.odb
+RC_LAYOUT     ?= $(FLOW_DIR)/6_final.odb
+RC_VALUES     ?= flow/settings/layer_rc.tcl
+RC_KIT        := $(dir $(TECH))layer_rc.tcl
+RC_PATHS      := 200
+RC_DIR        ?= $(CHECK_DIR)/rc
+
+layer-rc check-rc: THREADS = 4
+
+# Layer values fitted to the extraction of the routed layout
+layer-rc: $(TECH)
+	test -f $(RC_FIT_LAYOUT)
+	@rm -rf $(CHECK_DIR)/rc_fit
+	@mkdir -p $(CHECK_DIR)/rc_fit
+	RC_LAYOUT=$(RC_FIT_LAYOUT) RC_OUT=$(CHECK_DIR)/rc_fit RC_MODE=fit \
+	    $(PNR_RUN) $(CHECK_DIR)/rc_fit/estimates.log scripts/wire_rc.tcl > /dev/null
+	python3 scripts/wire_rc.py fit --estimates $(CHECK_DIR)/rc_fit --kit $(RC_KIT) \
+	    --layout $(notdir $(RC_FIT_LAYOUT)) --output flow/settings/layer_rc.tcl
+
+# Estimates of the final layout against its extraction
+check-rc: $(TECH)
+	test -f $(RC_LAYOUT)
+	@rm -rf $(RC_DIR)
+	@mkdir -p $(RC_DIR)
+	RC_LAYOUT=$(RC_LAYOUT) RC_OUT=$(RC_DIR) RC_MODE=check RC_VALUES=$(RC_VALUES) RC_PATHS=$(RC_PATHS) \
+	    $(PNR_RUN) $(RC_DIR)/estimates.log scripts/wire_rc.tcl > /dev/null
+	python3 scripts/wire_rc.py check --estimates $(RC_DIR) --paths $(RC_PATHS)
+
+# Layer values with twice the capacitance, which the check must refuse
+check-rc-bad:
+	! $(MAKE) --no-print-directory check-rc RC_LAYOUT=$(RC_FIT_LAYOUT) RC_VALUES=tests/cases/layer_rc_double.tcl \
+	    RC_DIR=$(CHECK_DIR)/rc_bad > $(CHECK_DIR)/rc_bad.log 2>&1
+	grep "FAIL capacitance within 10% on [0-9]\.[0-9]% " $(CHECK_DIR)/rc_bad.log
+
+.PHONY: layer-rc check-rc check-rc-bad
