@@ -253,3 +253,25 @@ check-rc-bad:
 	grep "FAIL capacitance within 10% on [0-9]\.[0-9]% " $(CHECK_DIR)/rc_bad.log
 
 .PHONY: layer-rc check-rc check-rc-bad
+
+# ------------------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------------------
+
+# The newest sign-off report, unless another final report is named
+MARGIN_FINAL ?= $(firstword $(shell ls -t build/signoff-*/report.json build/signoff/$(TOP)/report.json 2>/dev/null))
+
+check-margins:
+	python3 scripts/stage_margins.py --margins flow/settings/margins.tcl --reports $(FLOW_DIR)/reports \
+	    --final $(MARGIN_FINAL)
+
+# Stage reports whose sign-off slack lost 16 ps after routing, which the
+# check must refuse
+check-margins-bad:
+	@mkdir -p $(CHECK_DIR)
+	! python3 scripts/stage_margins.py --margins flow/settings/margins.tcl --reports tests/cases/margins_bad \
+	    --final tests/cases/margins_bad/report.json > $(CHECK_DIR)/margins_bad.log 2>&1
+	cat $(CHECK_DIR)/margins_bad.log
+	grep -q "6_route .* FAIL" $(CHECK_DIR)/margins_bad.log
+
+.PHONY: check-margins check-margins-bad

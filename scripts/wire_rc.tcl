@@ -4,7 +4,8 @@
 # ==============================================================================
 
 # Environment: FLOW_TECH, RC_LAYOUT (routed database), RC_OUT (folder),
-# RC_MODE (fit or check), and for a check RC_VALUES and RC_PATHS.
+# RC_MODE (fit or check), and for a check RC_VALUES, RC_PATHS and
+# optionally RC_ESTIMATE (placement or global_routing).
 source $::env(FLOW_TECH)
 set out $::env(RC_OUT)
 set mode $::env(RC_MODE)
@@ -106,8 +107,13 @@ if {$mode ne "check"} {
     error "wire rc: unknown mode $mode"
 }
 
+# Placement estimates serve to measure the earlier stages
+set estimate global_routing
+if {[info exists ::env(RC_ESTIMATE)]} {
+    set estimate $::env(RC_ESTIMATE)
+}
 source $::env(RC_VALUES)
-estimate_parasitics -global_routing -spef_file $out/estimated.spef
+estimate_parasitics -$estimate -spef_file $out/estimated.spef
 
 set paths [find_timing_paths -path_delay max -group_path_count $::env(RC_PATHS) \
     -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
