@@ -116,11 +116,24 @@ module xreset_tb;
     if (!valid) begin
       return;
     end
+    int unknown_bits;
+    string bits;
+
     valid_count[name]++;
     if ($isunknown(value)) begin
       unknown[name]++;
       if (unknown[name] <= SHOWN) begin
-        $display("xreset: %s unknown at %0.3f ns", name, $realtime);
+        unknown_bits = 0;
+        bits = "";
+        for (int index = 0; index < $bits(value); index++) begin
+          if ($isunknown(value[index])) begin
+            unknown_bits++;
+            if (unknown_bits <= 8) begin
+              bits = {bits, $sformatf(" %0d", index)};
+            end
+          end
+        end
+        $display("xreset: %s unknown at %0.3f ns, %0d bits:%s", name, $realtime, unknown_bits, bits);
       end
     end
   endfunction
