@@ -148,7 +148,7 @@ $(CELL_MODELS): $(CHECK_DIR)/cells.sum
 # Scan shift
 # ------------------------------------------------------------------------------
 
-SCAN_NETLIST ?= $(FLOW_DIR)/4_place.v
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_REPORT  ?= $(FLOW_DIR)/reports/scan_chains.rpt
 SCAN_DIR     ?= $(CHECK_DIR)/scan
 
@@ -182,7 +182,7 @@ check-scan-bad:
 # Outputs after reset
 # ------------------------------------------------------------------------------
 
-XRESET_NETLIST ?= $(NETLIST)
+XRESET_NETLIST ?= $(FLOW_DIR)/6_final.v
 XRESET_SOURCES ?= $(CELL_MODELS) $(XRESET_NETLIST)
 XRESET_DIR     ?= $(CHECK_DIR)/xreset
 XRESET_CYCLES  ?= 400
