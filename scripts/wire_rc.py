@@ -245,6 +245,17 @@ def check(arguments):
           f"estimated capacitance within {CAP_TOLERANCE:.0%}, {len(unmatched)} without both values")
     print("wire rc: estimate over extraction, percentiles 5 25 50 75 95: "
           + " ".join(f"{value:.3f}" for value in numpy.percentile(ratios, [5, 25, 50, 75, 95])))
+    for kind in ("SIGNAL", "CLOCK"):
+        kind_ratios = numpy.array([estimated[name][0] / extracted[name][0] for name in long_names
+                                   if nets[name][0] == kind and name in estimated and name in extracted
+                                   and extracted[name][0] > 0])
+        if len(kind_ratios):
+            print(f"wire rc: {kind.lower()} nets over {LONG_NET_UM:.0f} um: {len(kind_ratios)}, median estimate "
+                  f"over extraction {numpy.median(kind_ratios):.3f}, {share(kind_ratios, CAP_TOLERANCE):.1%} within")
+    loaded = numpy.array([(estimated[name][0] + nets[name][2]) / (extracted[name][0] + nets[name][2])
+                          for name in long_names if name in estimated and name in extracted])
+    print(f"wire rc: with the pin capacitance on both sides, {share(loaded, CAP_TOLERANCE):.1%} within "
+          f"{CAP_TOLERANCE:.0%} (not judged)")
     if cap_share < CAP_SHARE:
         failures.append(f"capacitance within {CAP_TOLERANCE:.0%} on {cap_share:.1%} of long nets, "
                         f"{CAP_SHARE:.0%} needed")
