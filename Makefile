@@ -233,7 +233,8 @@ layer-rc: $(TECH)
 	@rm -rf $(CHECK_DIR)/rc_fit
 	@mkdir -p $(CHECK_DIR)/rc_fit
 	RC_LAYOUT=$(RC_FIT_LAYOUT) RC_OUT=$(CHECK_DIR)/rc_fit RC_MODE=fit \
-	    $(PNR_RUN) $(CHECK_DIR)/rc_fit/estimates.log scripts/wire_rc.tcl > /dev/null
+	    $(PNR_RUN) $(CHECK_DIR)/rc_fit/estimates.log scripts/wire_rc.tcl > /dev/null \
+	    || (tail -5 $(CHECK_DIR)/rc_fit/estimates.log; exit 1)
 	python3 scripts/wire_rc.py fit --estimates $(CHECK_DIR)/rc_fit --kit $(RC_KIT) \
 	    --layout $(notdir $(RC_FIT_LAYOUT)) --output flow/settings/layer_rc.tcl
 
@@ -243,7 +244,8 @@ check-rc: $(TECH)
 	@rm -rf $(RC_DIR)
 	@mkdir -p $(RC_DIR)
 	RC_LAYOUT=$(RC_LAYOUT) RC_OUT=$(RC_DIR) RC_MODE=check RC_VALUES=$(RC_VALUES) RC_PATHS=$(RC_PATHS) \
-	    $(PNR_RUN) $(RC_DIR)/estimates.log scripts/wire_rc.tcl > /dev/null
+	    $(PNR_RUN) $(RC_DIR)/estimates.log scripts/wire_rc.tcl > /dev/null \
+	    || (tail -5 $(RC_DIR)/estimates.log; exit 1)
 	python3 scripts/wire_rc.py check --estimates $(RC_DIR) --paths $(RC_PATHS)
 
 # Layer values with twice the capacitance, which the check must refuse
