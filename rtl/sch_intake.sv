@@ -46,6 +46,7 @@ module sch_intake
   logic        accept;
   logic        drop;
   logic        push;
+  logic [4:0]  occupancy;
 
   assign word      = event_word_t'(evt_data);
   assign evt_ready = !rst && !occupancy[4];
@@ -70,7 +71,6 @@ module sch_intake
   entry_t      entries [FIFO_DEPTH];
   logic [3:0]  read_pointer;
   logic [3:0]  write_pointer;
-  logic [4:0]  occupancy;
 
   always_ff @(posedge clk) begin
     if (push) begin
