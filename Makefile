@@ -36,6 +36,10 @@ INPUTS_synth     := $(TECH) tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 INPUTS_floorplan := $(NETLIST) $(LAYOUT_LIB) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl $(FUNC_SDC)
 INPUTS_pdn       := $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_LIB) flow/pdn.tcl flow/settings/pdn.tcl
 INPUTS_place     := $(FLOW_DIR)/3_pdn.odb $(LAYOUT_LIB) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl $(FUNC_SDC)
+INPUTS_cts       := $(FLOW_DIR)/4_place.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/cts.tcl flow/settings/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_route     := $(FLOW_DIR)/5_cts.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/route.tcl flow/settings/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_eco       := $(FLOW_DIR)/6_route.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/eco.tcl flow/settings/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_finish    := $(FLOW_DIR)/6_eco.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/finish.tcl flow/settings/finish.tcl flow/gds_merge.py
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.sum: $$(INPUTS_$$*) FORCE
@@ -67,13 +71,42 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.v &: $(FLOW_DIR)/place.sum
 	FLOW_STAGE=place $(PNR_RUN) $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
 	@head -3 $(FLOW_DIR)/reports/4_place.rpt
 
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.sum
+	FLOW_STAGE=cts $(PNR_RUN) $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	@head -3 $(FLOW_DIR)/reports/5_cts.rpt
+	@cat $(FLOW_DIR)/reports/5_cts_clocks.rpt
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.sum
+	FLOW_STAGE=route $(PNR_RUN) $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+	@head -3 $(FLOW_DIR)/reports/6_route.rpt
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
+	FLOW_STAGE=eco $(PNR_RUN) $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+	@grep -h "^eco:" $(FLOW_DIR)/eco.log
+	@head -3 $(FLOW_DIR)/reports/6_eco.rpt
+
+# The GDS is the DEF with the kit's cell layouts merged in
+KIT_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/finish.sum
+	FLOW_STAGE=finish $(PNR_RUN) $(FLOW_DIR)/finish.log flow/finish.tcl > /dev/null
+	klayout -zz -r flow/gds_merge.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd def_file=$(FLOW_DIR)/6_final.def -rd gds=$(FLOW_DIR)/6_final.gds \
+	    -rd lefs="$$(echo 'source $(TECH); puts [concat $$::tech(lef_tech) $$::tech(lef_cells) $$::tech(lef_macros)]' | tclsh)" \
+	    -rd gds_in="$(KIT_GDS)" > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	@grep -h "^gds:" $(FLOW_DIR)/gds.log
+
 tech: $(TECH)
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
+finish: $(FLOW_DIR)/6_final.gds
 
-.PHONY: all tech synth floorplan pdn place
+.PHONY: all tech synth floorplan pdn place cts route eco finish
 
 # ==============================================================================
 # Pictures
