@@ -86,8 +86,16 @@ def main():
         verdict = "ok" if final >= floor else "FAIL"
         failures += verdict == "FAIL"
         print(f"margins: {stage:<10} {slack:8.1f} {margin:8.1f} {floor:8.1f}  {verdict}")
+
+    # A final report older than a stage report times an earlier layout
+    final_time = os.path.getmtime(arguments.final)
+    newer = [stage for stage, _, _ in stages
+             if os.path.getmtime(os.path.join(arguments.reports, f"{stage}.rpt")) > final_time]
+    if newer:
+        print(f"margins: FAIL {arguments.final} is older than the reports of {', '.join(newer)}")
+        failures += 1
     if failures:
-        sys.exit(f"margins: FAIL the final slack lies below the floor of {failures} stages")
+        sys.exit("margins: FAIL")
     print(f"margins: PASS over {len(stages)} stages")
 
 
