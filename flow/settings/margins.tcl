@@ -18,6 +18,8 @@ set ::margins(5_cts)         10
 # hopeful than extraction
 set ::margins(6_grt)         5
 
-# Extracted, so only the repairs after it and sign-off's own extraction remain
+# Extracted, so only the repairs after it and sign-off's own extraction
+# remain. On the first route sign-off's slack came out 13.1 ps above that
+# of the ECO stage.
 set ::margins(6_route)       5
 set ::margins(6_eco)         5
