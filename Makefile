@@ -251,7 +251,7 @@ check-xreset-bad:
 # Wire values
 # ------------------------------------------------------------------------------
 
-RC_FIT_LAYOUT ?= $(FLOW_DIR)/6_route.odb
+RC_FIT_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 RC_LAYOUT     ?= $(FLOW_DIR)/6_final.odb
 RC_VALUES     ?= flow/settings/layer_rc.tcl
 RC_KIT        := $(dir $(TECH))layer_rc.tcl
