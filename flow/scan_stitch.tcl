@@ -92,6 +92,9 @@ proc remove_dead_driver {net} {
 
 set chain 0
 set report {}
+set gate_master [[ord::get_db] findMaster $::settings(scan_out_gate)]
+set mode_net [[$block findBTerm scan_mode] getNet]
+
 foreach {clock count} $::settings(scan_chains) {
     if {![dict exists $domains $clock]} {
         error "scan stitch: no scan flops on $clock"
@@ -126,10 +129,21 @@ foreach {clock count} $::settings(scan_chains) {
             set previous [[$inst findITerm QN] getNet]
         }
 
+        # The last flop of a chain may have no reset, so scan_out is gated
+        # with scan_mode to be known from reset on in the functional mode.
+        set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $mode_net
+        lassign [[lindex $order end] getLocation] gate_x gate_y
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus PLACED
+
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set old [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $previous
+        set gated [odb::dbNet_create $block "scan_out_gated\[$chain\]"]
+        [$gate findITerm Y] connect $gated
+        $scan_out connect $gated
         remove_dead_driver $old
 
         lappend report [format "%-10s chain %2d  %5d flops" $clock $chain [llength $order]]

@@ -11,6 +11,7 @@ import sys
 CHAIN_COUNT = 16
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+OUTPUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 SCAN_FLOP = re.compile(r"^SDF")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)"
 
@@ -81,7 +82,7 @@ class Netlist:
                 master = self.cell[instance]
                 if pin == "SI" and SCAN_FLOP.match(master):
                     found.append(("flop", instance, inversions))
-                elif pin == "A" and REPEATER.match(master):
+                elif pin == "A" and (REPEATER.match(master) or OUTPUT_GATE.match(instance)):
                     output = self.pins[instance].get("Y")
                     if output is not None:
                         stack.append((output, inversions + (1 if INVERTER.match(master) else 0)))
