@@ -54,16 +54,20 @@ proc leaf_nets {net} {
     return $found
 }
 
-proc net_driver_place {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
+            return [$iterm getInst]
         }
     }
     return ""
 }
 
-# Each SRAM joins the leaf net whose driver is nearest its clock pin
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest its
+# clock pin, driven from the same net. Hung on the leaf net itself, the SRAM
+# pin and its wire raised the leaf's clock slew to 97 ps at typical. Leaf
+# inverters are passed over, since their input has the other polarity.
+set dbu [$block getDbUnitsPerMicron]
 foreach {pin net} $sram_pins {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -71,19 +75,27 @@ foreach {pin net} $sram_pins {
     set best ""
     set best_distance 1e12
     foreach leaf [leaf_nets $net] {
-        set place [net_driver_place $leaf]
-        if {$place eq ""} {
+        set driver [net_driver $leaf]
+        if {$driver eq "" || [[$driver getMaster] getName] ni $::tech(clock_buffers)} {
             continue
         }
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best $driver
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "cts: %s clock on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
-        [expr {$best_distance / 1000.0}]]
+    set parent [[$best findITerm A] getNet]
+    $pin connect $parent
+    set name [[$pin getInst] getName]
+    set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] \
+        -load_pins [list $name/[[$pin getMTerm] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_sram -net_name clknet_sram]
+    [[[$pin getInst] findITerm clk] getNet] setSigType CLOCK
+    puts [format "cts: %s clock from %s beside %s, %.1f um away" $name [$parent getName] [$best getName] \
+        [expr {double($best_distance) / $dbu}]]
 }
 
 # ==============================================================================
