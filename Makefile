@@ -96,6 +96,16 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds &: $(FLO
 	    -rd gds_in="$(KIT_GDS)" > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 	@grep -h "^gds:" $(FLOW_DIR)/gds.log
 
+# Hand-off views of the final layout, one corner a session
+VIEW_CORNERS := slow typical fast
+
+views: $(FLOW_DIR)/6_final.odb
+	for corner in $(VIEW_CORNERS); do \
+	    FLOW_STAGE=views VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	cp $(FLOW_DIR)/6_final.v $(FLOW_DIR)/views/$(TOP).v
+	@ls $(FLOW_DIR)/views
+
 tech: $(TECH)
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -106,7 +116,7 @@ route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
 finish: $(FLOW_DIR)/6_final.gds
 
-.PHONY: all tech synth floorplan pdn place cts route eco finish
+.PHONY: all tech synth floorplan pdn place cts route eco finish views
 
 # ==============================================================================
 # Pictures
