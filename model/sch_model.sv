@@ -170,6 +170,15 @@ package sch_model;
     logic [31:0] stage_result[6];
     logic [31:0] result[10];
 
+    // Status register value when the read in flight was issued
+    logic [31:0] status_mark;
+
+    // World that executes the APB command in this interval
+    slice_model  forked;
+
+    // Debug trace of one aggregate
+    int          trace_aggregate = -1;
+
     // Statistics
     int          refresh_wait_max;
     int          refresh_slots_max;
@@ -214,6 +223,7 @@ package sch_model;
       copy.first_op  = first_op;
       copy.second_op = second_op;
       copy.buffer    = buffer;
+      copy.forked    = null;
       return copy;
     endfunction
 
@@ -790,6 +800,14 @@ package sch_model;
           refresh_peak = flagged;
         end
       end
+      if (trace_aggregate >= 0 && (touched[trace_aggregate] || winner / 4 == trace_aggregate)) begin
+        $display("model k=%0d now=0x%08h cmd=%b evt1=%0d evt2=%0d winner=%0d ls=%b aux_busy=%b | best %b leaf %0d d %08h next %b leaf %0d e %08h pending %0d refresh %b | e3 %08h d3 %08h",
+                 interval, now, with_command, first_class, second_class, winner, link_sharing, aux_busy,
+                 summary[trace_aggregate].best_valid, summary[trace_aggregate].best_leaf, summary[trace_aggregate].best_deadline,
+                 summary[trace_aggregate].next_valid, summary[trace_aggregate].next_leaf, summary[trace_aggregate].next_eligible,
+                 summary[trace_aggregate].pending, summary[trace_aggregate].refresh,
+                 leaf[4 * trace_aggregate + 3].eligible, leaf[4 * trace_aggregate + 3].deadline);
+      end
       now      = time_next;
       interval = interval + 1;
     endfunction
@@ -998,13 +1016,12 @@ package sch_model;
     endfunction
 
     // One rising edge of clk_core while the core runs. A second world is
-    // returned when an APB command may execute in this interval or later.
-    function slice_model clock_edge(bit taken, bit accepted, logic [31:0] word);
-      slice_model other;
-      int         phase;
+    // left in forked when an APB command may execute in this interval.
+    function void clock_edge(bit taken, bit accepted, logic [31:0] word);
+      int phase;
 
-      other = null;
-      cycle = cycle + 1;
+      forked = null;
+      cycle  = cycle + 1;
       phase = cycle % 8;
 
       if (taken && buffer.size() > 0) begin
@@ -1045,8 +1062,8 @@ package sch_model;
         1: begin
           second_slot();
           if (command_can_run()) begin
-            other = clone();
-            other.run_group(1);
+            forked = clone();
+            forked.run_group(1);
           end
           run_group(0);
         end
@@ -1059,7 +1076,6 @@ package sch_model;
         default: begin
         end
       endcase
-      return other;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1069,7 +1085,12 @@ package sch_model;
     function bit same_as(slice_model other);
       if (now != other.now || interval != other.interval || cycle != other.cycle) return 0;
       if (command_waiting != other.command_waiting || command_done != other.command_done) return 0;
-      if (command_done && command_interval != other.command_interval) return 0;
+      for (int r = 0; r < 10; r++) begin
+        if (result[r] != other.result[r]) return 0;
+      end
+      for (int r = 0; r < 6; r++) begin
+        if (stage_result[r] != other.stage_result[r]) return 0;
+      end
       if (decision_made != other.decision_made || decision_word != other.decision_word) return 0;
       if (buffer.size() != other.buffer.size() || dec_count != other.dec_count) return 0;
       foreach (buffer[j]) begin

@@ -34,14 +34,13 @@ module sch_model_check;
     while (model.cycle < target) begin
       bit         taken;
       bit         last;
-      slice_model other;
       last  = model.cycle + 1 == target;
       taken = ready && model.dec_valid();
       if (taken) begin
         taken_words.push_back(model.dec_data());
         taken_cycles.push_back(model.cycle + 1);
       end
-      other = model.clock_edge(taken, last && accepted, word);
+      model.clock_edge(taken, last && accepted, word);
     end
   endfunction
 
