@@ -1,0 +1,129 @@
+.. ============================================================================
+.. README.rst
+.. Layout runs of chonburi_sch from the clock tree on
+.. ============================================================================
+
+====
+Runs
+====
+
+1. Flow
+=======
+
+The layout after placement is built by ``make finish`` in five stages, each
+of which writes its database and DEF to ``build/flow``. Every stage reruns
+when the checksum of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - Database
+     - Work
+   * - Clock trees
+     - ``make cts``
+     - ``5_cts``
+     - Trees, SRAM clock buffers, port budgets, setup and hold repair
+   * - Routing
+     - ``make route``
+     - ``6_grt``, ``6_route``
+     - Global route, repair, detailed route, extraction
+   * - Last repairs
+     - ``make eco``
+     - ``6_eco``
+     - Repair on extracted wires, incremental route
+   * - Finish
+     - ``make finish``
+     - ``6_final``
+     - Row fill, final DEF, netlist and GDS
+
+Timing in the stage reports is read at the slow corner for setup and the
+fast corner for hold, on the router's own extraction. Overflow counts the
+gcell edges over the capacity left by the layer adjustments, and the DRC
+count is the router's at the end of detailed routing.
+
+2. Runs
+=======
+
+The runs that decided something are listed in the table below. A commit
+followed by "+" ran with changes that were not yet committed, which the
+record of the run describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - 62318f7+
+     - GDS
+     - +21.4
+     - 0
+     - +13.7
+     - 2532
+     - 0
+     - 22603
+     - `r1_first_route.rst <r1_first_route.rst>`_
+   * - 2
+     - 62318f7+
+     - GDS
+     - +39.7
+     - 0
+     - +13.6
+     - 195
+     - 0
+     - 22586
+     - `r3_routing_capacity.rst <r3_routing_capacity.rst>`_
+   * - 3
+     - d0871e7
+     - GDS
+     - +43.8
+     - 0
+     - +14.1
+     - 5
+     - 0
+     - 22580
+     - `r3_routing_capacity.rst <r3_routing_capacity.rst>`_
+   * - 4
+     - d0871e7+
+     - GDS
+     - +35.7
+     - 0
+     - +13.7
+     - 5
+     - 0
+     - 22583
+     - `r3_routing_capacity.rst <r3_routing_capacity.rst>`_
+   * - 5
+     - d0871e7+
+     - route
+     - +35.7
+     - 0
+     - +9.0
+     - 5
+     - 0
+     - 22583
+     - `r3_routing_capacity.rst <r3_routing_capacity.rst>`_
+   * - 6
+     - 3471e15
+     - GDS
+     - +36.8
+     - 0
+     - +14.2
+     - 4
+     - 0
+     - 22507
+     - `r6_sram_clocks.rst <r6_sram_clocks.rst>`_
+
+WNS and hold are the worst over the three clocks after the last-repair
+stage (run 5 after routing, where it stopped), and the area is that of the
+routed cells without fill. TNS stayed at 0 in every run.
