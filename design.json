@@ -49,7 +49,7 @@
       "+test=latency",
       "+test=apb",
       "+test=resets",
-      "+test=hazards",
+      "+test=hazards +seed=5",
       "+test=wrap",
       "+test=activation",
       "+test=memstart",

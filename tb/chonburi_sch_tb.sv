@@ -112,13 +112,8 @@ module chonburi_sch_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 1.111;
     end
-    errors       = 0;
-    aggregates   = MAX_AGGREGATES;
-    offer             = 0;
-    apb_aborted       = 0;
-    apb_error_allowed = 0;
-    command_longest   = 0;
-    apb_last_wait     = 0;
+    errors     = 0;
+    aggregates = MAX_AGGREGATES;
   end
 
   initial begin
@@ -712,8 +707,13 @@ module chonburi_sch_tb;
   endtask
 
   initial begin
-    request_count = 0;
-    served_count  = 0;
+    request_count     = 0;
+    served_count      = 0;
+    offer             = 0;
+    apb_aborted       = 0;
+    apb_error_allowed = 0;
+    command_longest   = 0;
+    apb_last_wait     = 0;
     forever begin
       int waited;
       wait (request_count != served_count);
