@@ -146,6 +146,10 @@ join_groups $block
 global_placement -density $::settings(place_density) -skip_io
 source [file dirname [info script]]/scan_stitch.tcl
 
+# The scan output gates are made after the power grid, so they are joined
+# to the supplies here.
+global_connect
+
 global_placement -incremental -timing_driven -density $::settings(place_density)
 
 # ==============================================================================
