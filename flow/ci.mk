@@ -1,0 +1,50 @@
+# ==============================================================================
+# ci.mk
+# Placement gate and the integration run
+# ==============================================================================
+
+# ==============================================================================
+# Placement gate
+# ==============================================================================
+
+GATE_DIR   ?= $(FLOW_DIR)/gate
+GATE_BAD   := $(GATE_DIR)/bad
+GATE_MODES := func $(FUNC_SDC) shift $(SHIFT_SDC)
+
+# The gate on a database with mode and SDC pairs. Words: log, database, modes.
+gate_run = FLOW_STAGE=gate GATE_DIR=$(basename $(1)) GATE_DB=$(2) GATE_MODES="$(3)" \
+    $(PNR_RUN) $(1) flow/gate.tcl > /dev/null
+
+# A copy of the placed database edited by a script of tests/cases
+case_db = CASE_DB=$(FLOW_DIR)/4_place.odb CASE_OUT=$(GATE_BAD)/$(1).odb \
+    $(PNR_RUN) $(GATE_BAD)/$(1)_edit.log tests/cases/gate_$(1).tcl > /dev/null
+
+# Constraints, macros and supplies of the placed layout in both modes
+gate: $(FLOW_DIR)/4_place.odb
+	@mkdir -p $(GATE_DIR)
+	$(call gate_run,$(GATE_DIR)/gate.log,$(FLOW_DIR)/4_place.odb,$(GATE_MODES)); \
+	    status=$$?; grep -h "^gate:" $(GATE_DIR)/gate.log; exit $$status
+
+# Four broken inputs, each of which the gate must refuse for its own reason
+gate-bad: $(FLOW_DIR)/4_place.odb
+	@rm -rf $(GATE_BAD)
+	@mkdir -p $(GATE_BAD)
+	sed -f tests/cases/gate_missing_port.sed $(FUNC_SDC) > $(GATE_BAD)/missing_port.sdc
+	! $(call gate_run,$(GATE_BAD)/missing_port.log,$(FLOW_DIR)/4_place.odb,func $(GATE_BAD)/missing_port.sdc)
+	grep "^gate: FAIL sdc: func: " $(GATE_BAD)/missing_port.log
+	grep "port 'evt_tag' not found" $(GATE_BAD)/missing_port.log
+	sed -f tests/cases/gate_no_clock.sed $(FUNC_SDC) > $(GATE_BAD)/no_clock.sdc
+	! $(call gate_run,$(GATE_BAD)/no_clock.log,$(FLOW_DIR)/4_place.odb,func $(GATE_BAD)/no_clock.sdc)
+	grep "^gate: FAIL endpoints: func: [0-9]* unconstrained endpoints" $(GATE_BAD)/no_clock.log
+	$(call case_db,macro_moved)
+	! $(call gate_run,$(GATE_BAD)/macro_moved.log,$(GATE_BAD)/macro_moved.odb,$(GATE_MODES))
+	grep "^gate: FAIL macros: " $(GATE_BAD)/macro_moved.log
+	grep "u_agg.u_ram overlaps u_leaf_vt.u_ram\|u_leaf_vt.u_ram overlaps u_agg.u_ram" $(GATE_BAD)/macro_moved.log
+	grep "u_agg.u_ram at .* is off the" $(GATE_BAD)/macro_moved.log
+	$(call case_db,vdd_open)
+	! $(call gate_run,$(GATE_BAD)/vdd_open.log,$(GATE_BAD)/vdd_open.odb,$(GATE_MODES))
+	grep "^gate: FAIL supplies: " $(GATE_BAD)/vdd_open.log
+	grep "^gate:  *[^ ]*/VDD is on no net" $(GATE_BAD)/vdd_open.log
+	@rm -f $(GATE_BAD)/*.odb
+
+.PHONY: gate gate-bad
