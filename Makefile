@@ -22,6 +22,7 @@ export FLOW_THREADS = $(THREADS)
 all: place
 
 include tools/tools.mk
+include flow/ci.mk
 
 # ==============================================================================
 # Stage inputs
