@@ -48,3 +48,21 @@ gate-bad: $(FLOW_DIR)/4_place.odb
 	@rm -f $(GATE_BAD)/*.odb
 
 .PHONY: gate gate-bad
+
+# ==============================================================================
+# Integration run
+# ==============================================================================
+
+CI_SIGNOFF ?= build/signoff-ci
+
+# Sources and bench, the flow to placement and its checks, and the early
+# sign-off run of the placed layout, stopping at the first failure
+ci:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(CI_SIGNOFF)
+	$(MAKE) --no-print-directory synth floorplan pdn place
+	$(MAKE) --no-print-directory gate gate-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory equiv
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(CI_SIGNOFF)-early
+
+.PHONY: ci
