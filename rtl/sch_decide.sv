@@ -285,7 +285,7 @@ module sch_decide
   endfunction
 
   function automatic logic rebuilds(input op_kind_t kind);
-    return writes_agg(kind) || kind == OP_REFRESH;
+    return writes_agg(kind) || kind == OP_REFRESH || kind == OP_LEAF_READ || kind == OP_AGG_READ;
   endfunction
 
   function automatic logic is_command(input op_kind_t kind);
@@ -948,9 +948,8 @@ module sch_decide
         read_agg_index  = aux_agg;
         read_class_rows = aux_kind == OP_LEAF_READ;
         read_curves     = aux_kind == OP_LEAF_READ;
-        read_et_dl_vt   = aux_kind == OP_LEAF_READ || aux_kind == OP_LEAF_WRITE
-                       || aux_kind == OP_SWEEP || aux_kind == OP_REFRESH;
-        read_agg        = aux_kind != OP_NONE && aux_kind != OP_TIME_WRITE;
+        read_et_dl_vt   = aux_kind != OP_NONE && aux_kind != OP_TIME_WRITE;
+        read_agg        = read_et_dl_vt;
       end
       3'd3: begin
         read_class      = winner;
