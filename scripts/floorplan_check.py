@@ -216,12 +216,14 @@ def check_band(check, design, sizes, band_height, stage_width):
     check.hold(not misplaced, "%d logic cells in the bus band, such as %s" % (len(misplaced), misplaced[:3]))
 
 
-# Scan inputs and ports that a net reaches, through buffers and inverters
+# Scan inputs and ports that a net reaches, through buffers, inverters and
+# the scan output gates
 def reached(net, loads, components, output_of):
     found = []
     for inst, pin in loads.get(net, []):
         master = components.get(inst, ("",))[0]
-        if re.match(r"(BUF|INV)", master) and pin == "A":
+        through = re.match(r"(BUF|INV)", master) or re.match(r"scan_out_gate_\d+$", unescape(inst))
+        if through and pin == "A":
             found += reached(output_of.get(inst), loads, components, output_of)
         else:
             found.append((inst, unescape(pin)))
