@@ -55,14 +55,15 @@ gate-bad: $(FLOW_DIR)/4_place.odb
 
 CI_SIGNOFF ?= build/signoff-ci
 
-# Sources and bench, the flow to placement and its checks, and the early
-# sign-off run of the placed layout, stopping at the first failure
+# Sources and bench, the flow to placement, its checks and the early sign-off
+# run, stopping at the first failure. The equivalence proof is the longest
+# step, so it runs last.
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(CI_SIGNOFF)
 	$(MAKE) --no-print-directory synth floorplan pdn place
 	$(MAKE) --no-print-directory gate gate-bad
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory equiv
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(CI_SIGNOFF)-early
+	$(MAKE) --no-print-directory equiv
 
 .PHONY: ci
