@@ -8,6 +8,46 @@ source [file dirname [info script]]/lib/corners.tcl
 
 load_corner_stage 4_place
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# The scan output gates are made after the port buffers of placement, so
+# each output that a gate drives gets a buffer by its pin. The north pins
+# lie over the bus band, whose region holds only its members.
+set band [$block findGroup bus_band]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    insert_buffer -buffer_cell $::settings(port_buffer) -net [[$bterm getNet] getName] \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net
+    set buffer [net_driver [$bterm getNet]]
+    if {$band ne "NULL"} {
+        $band addInst $buffer
+    }
+    puts "cts: [$bterm getName] buffered after [$driver getName]"
+}
+detailed_placement
+
 
 # ==============================================================================
 # Clock trees
@@ -54,20 +94,10 @@ proc leaf_nets {net} {
     return $found
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 # Each SRAM gets a buffer of its own beside the leaf buffer nearest its
 # clock pin, driven from the same net. Hung on the leaf net itself, the SRAM
 # pin and its wire raised the leaf's clock slew to 97 ps at typical. Leaf
 # inverters are passed over, since their input has the other polarity.
-set dbu [$block getDbUnitsPerMicron]
 foreach {pin net} $sram_pins {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -10,6 +10,9 @@ set ::settings(clock_max_skew)   30
 set ::settings(clock_max_slew)   55
 set ::settings(clock_cluster)    24
 
+# Output buffer, off SLVT as at placement
+set ::settings(port_buffer)      BUFx4_ASAP7_75t_L
+
 # Repair margins, in ps
 set ::settings(setup_margin)     10
 set ::settings(hold_margin)      15
