@@ -93,56 +93,58 @@ reason = "scan chains are stitched after placement"
 # Power
 # ------------------------------------------------------------------------------
 
-# Bumps stand on a 30 um pitch over every third M9 strap, in columns that
-# alternate between VSS and VDD, so that each rail has a bump every 60 um
-# across and every 30 um upward. Each bump's 16 um pad feeds its strap at
+# Bumps stand in rows 30 um apart, over every third M9 strap, with the
+# rails alternating along each row. Odd rows move one strap east, so that
+# the rails alternate upward too, and their last bump takes the VDD strap
+# one place west to stay on the die. Both rails then have bumps within 22 um
+# of the west and east edges. Each bump's 16 um pad feeds its strap at
 # three points.
 [power]
 sources.VDD = [
+    ["M9", 17.16, 44.0], ["M9", 17.16, 50.0], ["M9", 17.16, 56.0],
+    ["M9", 17.16, 104.0], ["M9", 17.16, 110.0], ["M9", 17.16, 116.0],
     ["M9", 37.16, 14.0], ["M9", 37.16, 20.0], ["M9", 37.16, 26.0],
-    ["M9", 37.16, 44.0], ["M9", 37.16, 50.0], ["M9", 37.16, 56.0],
     ["M9", 37.16, 74.0], ["M9", 37.16, 80.0], ["M9", 37.16, 86.0],
-    ["M9", 37.16, 104.0], ["M9", 37.16, 110.0], ["M9", 37.16, 116.0],
+    ["M9", 77.16, 44.0], ["M9", 77.16, 50.0], ["M9", 77.16, 56.0],
+    ["M9", 77.16, 104.0], ["M9", 77.16, 110.0], ["M9", 77.16, 116.0],
     ["M9", 97.16, 14.0], ["M9", 97.16, 20.0], ["M9", 97.16, 26.0],
-    ["M9", 97.16, 44.0], ["M9", 97.16, 50.0], ["M9", 97.16, 56.0],
     ["M9", 97.16, 74.0], ["M9", 97.16, 80.0], ["M9", 97.16, 86.0],
-    ["M9", 97.16, 104.0], ["M9", 97.16, 110.0], ["M9", 97.16, 116.0],
+    ["M9", 137.16, 44.0], ["M9", 137.16, 50.0], ["M9", 137.16, 56.0],
+    ["M9", 137.16, 104.0], ["M9", 137.16, 110.0], ["M9", 137.16, 116.0],
     ["M9", 157.16, 14.0], ["M9", 157.16, 20.0], ["M9", 157.16, 26.0],
-    ["M9", 157.16, 44.0], ["M9", 157.16, 50.0], ["M9", 157.16, 56.0],
     ["M9", 157.16, 74.0], ["M9", 157.16, 80.0], ["M9", 157.16, 86.0],
-    ["M9", 157.16, 104.0], ["M9", 157.16, 110.0], ["M9", 157.16, 116.0],
+    ["M9", 197.16, 44.0], ["M9", 197.16, 50.0], ["M9", 197.16, 56.0],
+    ["M9", 197.16, 104.0], ["M9", 197.16, 110.0], ["M9", 197.16, 116.0],
     ["M9", 217.16, 14.0], ["M9", 217.16, 20.0], ["M9", 217.16, 26.0],
-    ["M9", 217.16, 44.0], ["M9", 217.16, 50.0], ["M9", 217.16, 56.0],
     ["M9", 217.16, 74.0], ["M9", 217.16, 80.0], ["M9", 217.16, 86.0],
-    ["M9", 217.16, 104.0], ["M9", 217.16, 110.0], ["M9", 217.16, 116.0],
+    ["M9", 257.16, 44.0], ["M9", 257.16, 50.0], ["M9", 257.16, 56.0],
+    ["M9", 257.16, 104.0], ["M9", 257.16, 110.0], ["M9", 257.16, 116.0],
     ["M9", 277.16, 14.0], ["M9", 277.16, 20.0], ["M9", 277.16, 26.0],
-    ["M9", 277.16, 44.0], ["M9", 277.16, 50.0], ["M9", 277.16, 56.0],
     ["M9", 277.16, 74.0], ["M9", 277.16, 80.0], ["M9", 277.16, 86.0],
-    ["M9", 277.16, 104.0], ["M9", 277.16, 110.0], ["M9", 277.16, 116.0],
+    ["M9", 297.16, 44.0], ["M9", 297.16, 50.0], ["M9", 297.16, 56.0],
+    ["M9", 297.16, 104.0], ["M9", 297.16, 110.0], ["M9", 297.16, 116.0],
 ]
 sources.VSS = [
     ["M9", 7.16, 14.0], ["M9", 7.16, 20.0], ["M9", 7.16, 26.0],
-    ["M9", 7.16, 44.0], ["M9", 7.16, 50.0], ["M9", 7.16, 56.0],
     ["M9", 7.16, 74.0], ["M9", 7.16, 80.0], ["M9", 7.16, 86.0],
-    ["M9", 7.16, 104.0], ["M9", 7.16, 110.0], ["M9", 7.16, 116.0],
+    ["M9", 47.16, 44.0], ["M9", 47.16, 50.0], ["M9", 47.16, 56.0],
+    ["M9", 47.16, 104.0], ["M9", 47.16, 110.0], ["M9", 47.16, 116.0],
     ["M9", 67.16, 14.0], ["M9", 67.16, 20.0], ["M9", 67.16, 26.0],
-    ["M9", 67.16, 44.0], ["M9", 67.16, 50.0], ["M9", 67.16, 56.0],
     ["M9", 67.16, 74.0], ["M9", 67.16, 80.0], ["M9", 67.16, 86.0],
-    ["M9", 67.16, 104.0], ["M9", 67.16, 110.0], ["M9", 67.16, 116.0],
+    ["M9", 107.16, 44.0], ["M9", 107.16, 50.0], ["M9", 107.16, 56.0],
+    ["M9", 107.16, 104.0], ["M9", 107.16, 110.0], ["M9", 107.16, 116.0],
     ["M9", 127.16, 14.0], ["M9", 127.16, 20.0], ["M9", 127.16, 26.0],
-    ["M9", 127.16, 44.0], ["M9", 127.16, 50.0], ["M9", 127.16, 56.0],
     ["M9", 127.16, 74.0], ["M9", 127.16, 80.0], ["M9", 127.16, 86.0],
-    ["M9", 127.16, 104.0], ["M9", 127.16, 110.0], ["M9", 127.16, 116.0],
+    ["M9", 167.16, 44.0], ["M9", 167.16, 50.0], ["M9", 167.16, 56.0],
+    ["M9", 167.16, 104.0], ["M9", 167.16, 110.0], ["M9", 167.16, 116.0],
     ["M9", 187.16, 14.0], ["M9", 187.16, 20.0], ["M9", 187.16, 26.0],
-    ["M9", 187.16, 44.0], ["M9", 187.16, 50.0], ["M9", 187.16, 56.0],
     ["M9", 187.16, 74.0], ["M9", 187.16, 80.0], ["M9", 187.16, 86.0],
-    ["M9", 187.16, 104.0], ["M9", 187.16, 110.0], ["M9", 187.16, 116.0],
+    ["M9", 227.16, 44.0], ["M9", 227.16, 50.0], ["M9", 227.16, 56.0],
+    ["M9", 227.16, 104.0], ["M9", 227.16, 110.0], ["M9", 227.16, 116.0],
     ["M9", 247.16, 14.0], ["M9", 247.16, 20.0], ["M9", 247.16, 26.0],
-    ["M9", 247.16, 44.0], ["M9", 247.16, 50.0], ["M9", 247.16, 56.0],
     ["M9", 247.16, 74.0], ["M9", 247.16, 80.0], ["M9", 247.16, 86.0],
-    ["M9", 247.16, 104.0], ["M9", 247.16, 110.0], ["M9", 247.16, 116.0],
+    ["M9", 287.16, 44.0], ["M9", 287.16, 50.0], ["M9", 287.16, 56.0],
+    ["M9", 287.16, 104.0], ["M9", 287.16, 110.0], ["M9", 287.16, 116.0],
     ["M9", 307.16, 14.0], ["M9", 307.16, 20.0], ["M9", 307.16, 26.0],
-    ["M9", 307.16, 44.0], ["M9", 307.16, 50.0], ["M9", 307.16, 56.0],
     ["M9", 307.16, 74.0], ["M9", 307.16, 80.0], ["M9", 307.16, 86.0],
-    ["M9", 307.16, 104.0], ["M9", 307.16, 110.0], ["M9", 307.16, 116.0],
 ]
