@@ -561,12 +561,24 @@ module sch_decide
     endcase
   end
 
+  // Flags widened to the full index range, so that no read falls past the
+  // end of a vector when NUM_AGGREGATES is below 64
+  logic [MAX_CLASSES-1:0]    class_valid_wide;
+  logic [MAX_CLASSES-1:0]    class_active_wide;
+  logic [MAX_CLASSES-1:0]    class_selectable_wide;
+  logic [MAX_AGGREGATES-1:0] agg_valid_wide;
+
+  assign class_valid_wide      = MAX_CLASSES'(class_valid);
+  assign class_active_wide     = MAX_CLASSES'(class_active);
+  assign class_selectable_wide = MAX_CLASSES'(class_selectable);
+  assign agg_valid_wide        = MAX_AGGREGATES'(agg_valid);
+
   assign read_leaf         = read_control.class_id[1:0];
-  assign read_state_valid  = class_valid[read_control.class_id];
-  assign read_active       = class_active[read_control.class_id];
-  assign read_selectable   = class_selectable[read_control.class_id];
-  assign read_agg_valid    = agg_valid[read_control.agg];
-  assign read_active_group = class_active[{read_control.agg, 2'b00} +: 4];
+  assign read_state_valid  = class_valid_wide[read_control.class_id];
+  assign read_active       = class_active_wide[read_control.class_id];
+  assign read_selectable   = class_selectable_wide[read_control.class_id];
+  assign read_agg_valid    = agg_valid_wide[read_control.agg];
+  assign read_active_group = class_active_wide[{read_control.agg, 2'b00} +: 4];
 
   // Runtime fields of an invalid class read as 0
   always_comb begin
@@ -658,7 +670,7 @@ module sch_decide
         operand_control.selectable_after         = backlog_after != '0 && after_recorded != 2'd0;
       end
       OP_SWEEP: begin
-        operand_control.sweep_mask = class_valid[{read_control.agg, 2'b00} +: 4] & ~first_in_agg & ~second_in_agg;
+        operand_control.sweep_mask = class_valid_wide[{read_control.agg, 2'b00} +: 4] & ~first_in_agg & ~second_in_agg;
         operand_control.sweep_agg  = read_agg_valid && first_in_agg == '0 && second_in_agg == '0 && ls_valid;
       end
       default: begin
@@ -872,7 +884,7 @@ module sch_decide
   assign leaf_w = control_w.class_id[1:0];
 
   always_comb begin
-    selectable_w = class_selectable[{control_w.agg, 2'b00} +: 4];
+    selectable_w = class_selectable_wide[{control_w.agg, 2'b00} +: 4];
     if (kind_w == OP_EVENT || kind_w == OP_DECISION) begin
       selectable_w[leaf_w] = control_w.selectable_after;
     end
