@@ -75,6 +75,25 @@
     end
   endtask
 
+  // RESULT and STAGE registers still hold the last read command
+  task automatic results_expect(input bit with_stage);
+    logic [31:0] value;
+    for (int number = 0; number < 10; number++) begin
+      apb_read(ADDR_RESULT0 + 16'(4 * number), value);
+      if (value !== primary().result[number]) begin
+        fail($sformatf("RESULT%0d reads 0x%08h after a later command, model 0x%08h", number, value,
+                       primary().result[number]));
+      end
+    end
+    for (int number = 0; number < 6 && with_stage; number++) begin
+      apb_read(ADDR_STAGE0 + 16'(4 * number), value);
+      if (value !== primary().stage_result[number]) begin
+        fail($sformatf("STAGE%0d reads 0x%08h after a later command, model 0x%08h", number, value,
+                       primary().stage_result[number]));
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // workload: many classes, both criteria, APB commands under load
   // --------------------------------------------------------------------------
@@ -151,10 +170,57 @@
   endtask
 
   task automatic test_single_aggregate();
-    watchdog_ns = 20000.0;
+    watchdog_ns = 40000.0;
     bring_up();
     configure_mixed(12, 15);
     full_rate(12, 15);
+    upper_aggregate_flags();
+  endtask
+
+  // Aggregate 18 holds a late virtual time while aggregate 2 has never been
+  // written since reset, so each must read its own state-valid flag.
+  task automatic upper_aggregate_flags();
+    configure_aggregate(18, slope_of(0.25));
+    configure_aggregate(5, slope_of(2.0));
+    configure_leaf(72, slope_of(1.0), slope_of(1.0), 0, 0, slope_of(1.0), 1, 0);
+    configure_leaf(20, slope_of(1.0), slope_of(1.0), 0, 0, slope_of(1.0), 1, 0);
+    repeat (8) begin
+      qm_enqueue(72, 1500);
+    end
+    drain();
+    audit(1, 18);
+
+    // Aggregate 5 found by the search when 18 wakes
+    ready_mode = READY_LOW;
+    repeat (4) begin
+      qm_enqueue(20, 200);
+    end
+    core_cycles(100);
+    qm_enqueue(72, 300);
+    core_cycles(60);
+    audit(1, 18);
+    audit(1, 5);
+    audit(1, 2);
+    ready_mode = READY_HIGH;
+    drain();
+    audit(1, 18);
+
+    // Aggregate 2 wakes with 18 valid
+    configure_leaf(8, slope_of(1.0), slope_of(1.0), 0, 0, slope_of(1.0), 1, 0);
+    ready_mode = READY_LOW;
+    repeat (3) begin
+      qm_enqueue(72, 800);
+    end
+    core_cycles(100);
+    qm_enqueue(8, 400);
+    core_cycles(60);
+    audit(1, 2);
+    audit(1, 18);
+    ready_mode = READY_HIGH;
+    drain();
+    audit_range(8, 8);
+    audit_range(20, 20);
+    audit_range(72, 72);
   endtask
 
   // --------------------------------------------------------------------------
@@ -260,6 +326,30 @@
       audit(1, index / 4);
       apb_expect(ADDR_AGG_CMD, 32'(index / 4));
     end
+
+    // Results kept over other commands
+    configure_mixed(28, 31);
+    qm_enqueue(29, 700);
+    qm_enqueue(30, 300);
+    drain();
+    audit(1, 7);
+    results_expect(0);
+    audit(0, 29);
+    results_expect(1);
+    time_write(primary().now + 32'h0002_0000);
+    status_check(ADDR_TIME);
+    results_expect(1);
+    core_cycles(16);
+    status_check(ADDR_TIME);
+    configure_aggregate(7, slope_of(3.0));
+    results_expect(0);
+    audit(1, 7);
+    time_write(32'h0123_4000);
+    status_check(ADDR_TIME);
+    results_expect(0);
+    configure_leaf(30, slope_of(2.0), slope_of(1.0), 500, factor_of(slope_of(2.0), slope_of(1.0)), slope_of(1.5), 1, 1);
+    results_expect(0);
+    audit_range(28, 31);
 
     // Unused command bits are ignored
     begin
@@ -591,13 +681,13 @@
 
   // TIME load with no event or decision in flight, so no group of the
   // interval that executes it rebuilds a summary from its events
-  task automatic quiet_time_step(input logic [31:0] step);
+  task automatic quiet_time_step(input logic [31:0] value, input bit absolute = 0);
     qm_hold_enqueues = 1;
     while (pending_words.size() != 0 || evt_valid || primary().fifo.size() != 0) begin
       @(posedge clk_core);
     end
     core_cycles(16);
-    time_write(primary().now + step);
+    time_write(absolute ? value : primary().now + value);
     qm_hold_enqueues = 0;
   endtask
 
@@ -651,6 +741,15 @@
       audit(0, 81);
     end
     enqueue_and_expect(0, 20);
+    enqueue_and_expect(81, 20);
+    drain();
+
+    // Lags just over the sweep bound with bit 26 clear
+    quiet_time_step(32'h4A00_0000);
+    sweep_all();
+    audit(0, 0);
+    audit(0, 81);
+    audit(0, 162);
     enqueue_and_expect(81, 20);
     drain();
 
@@ -738,6 +837,63 @@
     stop_traffic();
     drain(200000);
     audit_range(8, 11);
+    competition_at_half_range();
+    activation_at_half_range();
+  endtask
+
+  // Real-time classes in aggregates 13 and 23 wait for their eligible times
+  // while link-sharing classes of aggregates 30 and 31 take the other slots.
+  task automatic competition_at_half_range();
+    configure_aggregate(13, slope_of(1.0));
+    configure_aggregate(23, slope_of(1.5));
+    configure_aggregate(30, slope_of(0.125));
+    configure_aggregate(31, slope_of(0.1));
+    configure_leaf(54, slope_of(0.5), slope_of(0.5), 0, 0, slope_of(1.0), 1, 1);
+    configure_leaf(55, slope_of(0.25), slope_of(0.25), 0, 0, slope_of(1.0), 1, 1);
+    configure_leaf(94, slope_of(0.4), slope_of(0.4), 0, 0, slope_of(1.0), 1, 1);
+    configure_leaf(95, slope_of(0.2), slope_of(0.2), 0, 0, slope_of(1.0), 1, 1);
+    configure_leaf(120, slope_of(1.0), slope_of(1.0), 0, 0, slope_of(1.0), 1, 0);
+    configure_leaf(124, slope_of(1.0), slope_of(1.0), 0, 0, slope_of(0.7), 1, 0);
+    quiet_time_step(32'h7FFF_C000, 1);
+    foreach (qm_target[c]) begin
+      if (c == 54 || c == 55 || c == 94 || c == 95 || c == 120 || c == 124) begin
+        qm_target[c]     = 3;
+        qm_min_length[c] = 96;
+        qm_max_length[c] = (c >= 120) ? 1500 : 96;
+      end
+    end
+    ready_mode = READY_HIGH;
+    core_cycles(3000);
+    $display("bench: time base at 0x%08h, %0d real-time and %0d link-sharing decisions", primary().now,
+             primary().rt_decisions, primary().ls_decisions);
+    stop_traffic();
+    drain();
+    audit_range(52, 55);
+    audit_range(92, 95);
+    audit(1, 30);
+    audit(1, 31);
+  endtask
+
+  // Stored eligible time just under 2^31 units ahead of the time base
+  task automatic activation_at_half_range();
+    logic [31:0] stored;
+    int          start;
+    stored = primary().leaf[54].eligible;
+    quiet_time_step(stored + 32'h7FFF_FC00, 1);
+
+    // The enqueue waits until the time base is 2^31 units past the stored
+    // time, so that its activation falls within the next eight intervals.
+    start = core_cycle;
+    while (primary().now - stored < 32'h8000_0000 && core_cycle - start < 200) begin
+      @(posedge clk_core);
+    end
+    enqueue_and_expect(54, 20);
+    $display("bench: eligible time 0x%08h, time base 0x%08h after its activation", stored, primary().now);
+    drain();
+    audit(0, 54);
+    if (primary().result[0] !== stored) begin
+      fail($sformatf("eligible time 0x%08h after activation, stored 0x%08h is later than now", primary().result[0], stored));
+    end
   endtask
 
   // --------------------------------------------------------------------------
