@@ -148,3 +148,13 @@ sources.VSS = [
     ["M9", 307.16, 14.0], ["M9", 307.16, 20.0], ["M9", 307.16, 26.0],
     ["M9", 307.16, 74.0], ["M9", 307.16, 80.0], ["M9", 307.16, 86.0],
 ]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["evt_data[24]", "evt_data[25]", "evt_data[26]", "evt_data[27]",
+          "evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]"]
+reason = "bits 31:24 of the event word are ignored by the interface"
