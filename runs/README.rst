@@ -123,7 +123,39 @@ record of the run describes.
      - 0
      - 22507
      - `r6_sram_clocks.rst <r6_sram_clocks.rst>`_
+   * - 7
+     - 73b8eab
+     - GDS
+     - +18.2
+     - 0
+     - +13.1
+     - 18
+     - 0
+     - 22570
+     - `r8_ports_and_bumps.rst <r8_ports_and_bumps.rst>`_
+   * - 8
+     - f8b7082
+     - GDS
+     - +22.8
+     - 0
+     - +12.5
+     - 8
+     - 0
+     - 22508
+     - `r8_ports_and_bumps.rst <r8_ports_and_bumps.rst>`_
+   * - 9
+     - 1f66457
+     - GDS
+     - +38.6
+     - 0
+     - +13.2
+     - 16
+     - 0
+     - 22547
+     - `r8_ports_and_bumps.rst <r8_ports_and_bumps.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
-routed cells without fill. TNS stayed at 0 in every run.
+routed cells without fill. TNS stayed at 0 in every run. The overflow of
+runs 7 to 9 lies at single gcell edges on M2 and M3, each with free tracks
+left, and the router ended every run with no violation.
