@@ -347,6 +347,24 @@
     time_write(32'h0123_4000);
     status_check(ADDR_TIME);
     results_expect(0);
+    audit(0, 29);
+    time_write(32'h0123_8107);
+    status_check(ADDR_TIME);
+    results_expect(1);
+    audit(1, 7);
+    time_write(32'h0124_011D);
+    status_check(ADDR_TIME);
+    results_expect(0);
+    audit(0, 30);
+    time_write(32'h0125_0007);
+    status_check(ADDR_TIME);
+    results_expect(1);
+    qm_enqueue(29, 700);
+    qm_enqueue(30, 300);
+    time_write(32'h0126_001D);
+    drain();
+    status_check(ADDR_TIME);
+    results_expect(1);
     configure_leaf(30, slope_of(2.0), slope_of(1.0), 500, factor_of(slope_of(2.0), slope_of(1.0)), slope_of(1.5), 1, 1);
     results_expect(0);
     audit_range(28, 31);
@@ -914,7 +932,7 @@
     int          start;
     logic [31:0] t;
     int          first;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     bring_up();
     configure_aggregate(2, slope_of(2.0));
     configure_aggregate(3, slope_of(2.0));
@@ -987,6 +1005,36 @@
     drain();
     audit(0, 8);
     audit(0, 12);
+    promotion_behind_best();
+  endtask
+
+  // With the decision buffer full, class 4a + 1 of aggregates 13 and 23
+  // reaches its eligible time behind an eligible sibling of earlier deadline.
+  // The promotion must keep the sibling as the best entry.
+  task automatic promotion_behind_best();
+    configure_aggregate(13, slope_of(1.0));
+    configure_aggregate(23, slope_of(1.0));
+    configure_leaf(52, slope_of(0.2), slope_of(0.2), 0, 0, slope_of(1.0), 1, 1);
+    configure_leaf(53, slope_of(0.25), slope_of(0.25), 0, 0, slope_of(1.0), 1, 1);
+    configure_leaf(92, slope_of(0.2), slope_of(0.2), 0, 0, slope_of(1.0), 1, 1);
+    configure_leaf(93, slope_of(0.25), slope_of(0.25), 0, 0, slope_of(1.0), 1, 1);
+
+    // First packets fill the buffer and move e a packet time ahead
+    ready_mode = READY_LOW;
+    qm_enqueue(53, 96);
+    qm_enqueue(93, 96);
+    core_cycles(40);
+
+    // Eligible siblings, then the waiting classes again
+    qm_enqueue(52, 96);
+    qm_enqueue(92, 96);
+    core_cycles(16);
+    qm_enqueue(53, 96);
+    qm_enqueue(93, 96);
+    core_cycles(500);
+    drain();
+    audit_range(52, 53);
+    audit_range(92, 93);
   endtask
 
   // --------------------------------------------------------------------------
