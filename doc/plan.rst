@@ -27,6 +27,9 @@ follows are given in the slice interface document. This plan fixes the
 scheduling rules, the timing of every memory access, the floorplan and the
 clocking.
 
+The RTL is frozen at commit ``dcadedb``. A later change of the RTL needs a
+reason from a report, a review or a failing test.
+
 The number of aggregates is the parameter ``NUM_AGGREGATES``. The plan was 64;
 48 to 64 are accepted at the same decision rate, and the value is set from the
 cell count of the first synthesis to come nearest 50,000 cells. That synthesis
