@@ -55,11 +55,11 @@ gate-bad: $(FLOW_DIR)/4_place.odb
 
 CI_SIGNOFF ?= build/signoff-ci
 
-# Sources and bench, the flow to placement, its checks and the early sign-off
+# Sources, bench, coverage and mutants, the flow to placement, its checks and the early sign-off
 # run, stopping at the first failure. The equivalence proof is the longest
 # step, so it runs last.
 ci:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(CI_SIGNOFF)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)
 	$(MAKE) --no-print-directory synth floorplan pdn place
 	$(MAKE) --no-print-directory gate gate-bad
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
