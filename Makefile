@@ -23,6 +23,7 @@ all: place
 
 include tools/tools.mk
 include flow/ci.mk
+include flow/signoff.mk
 
 # ==============================================================================
 # Stage inputs
