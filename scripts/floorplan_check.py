@@ -222,7 +222,7 @@ def reached(net, loads, components, output_of):
     found = []
     for inst, pin in loads.get(net, []):
         master = components.get(inst, ("",))[0]
-        through = re.match(r"(BUF|INV)", master) or re.match(r"scan_out_gate_\d+$", unescape(inst))
+        through = re.match(r"(BUF|INV|CKINV|HB)", master) or re.match(r"scan_out_gate_\d+$", unescape(inst))
         if through and pin == "A":
             found += reached(output_of.get(inst), loads, components, output_of)
         else:
