@@ -177,9 +177,11 @@
     upper_aggregate_flags();
   endtask
 
-  // Aggregate 18 holds a late virtual time while aggregate 2 has never been
-  // written since reset, so each must read its own state-valid flag.
+  // Aggregate 18 holds a late virtual time while the state of aggregate 2 has
+  // never been written since reset, so each must read its own state-valid
+  // flag. Aggregate 2 still gets its slope, since memories start random.
   task automatic upper_aggregate_flags();
+    configure_aggregate(2, slope_of(2.0));
     configure_aggregate(18, slope_of(0.25));
     configure_aggregate(5, slope_of(2.0));
     configure_leaf(72, slope_of(1.0), slope_of(1.0), 0, 0, slope_of(1.0), 1, 0);
