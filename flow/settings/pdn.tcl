@@ -10,7 +10,7 @@ set ::settings(row_min_width)    14.0
 # Grid, in um
 set ::settings(rail_width)       0.018
 set ::settings(strap_width)      0.544
-set ::settings(strap_pitch)      7.0
+set ::settings(strap_pitch)      5.0
 set ::settings(mesh_width)       1.6
 set ::settings(mesh_pitch)       20.0
 
