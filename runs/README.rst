@@ -153,9 +153,32 @@ record of the run describes.
      - 0
      - 22547
      - `r8_ports_and_bumps.rst <r8_ports_and_bumps.rst>`_
+   * - 10
+     - dcadedb+
+     - GDS
+     - +23.9
+     - 0
+     - +11.3
+     - \-
+     - 0
+     - \-
+     - `r10_final.rst <r10_final.rst>`_
+   * - 11
+     - 59ab352
+     - GDS
+     - +22.2
+     - 0
+     - +12.5
+     - 38
+     - 0
+     - 22604
+     - `r10_final.rst <r10_final.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
 routed cells without fill. TNS stayed at 0 in every run. The overflow of
 runs 7 to 9 lies at single gcell edges on M2 and M3, each with free tracks
 left, and the router ended every run with no violation.
+
+The overflow and area of run 10 were not kept, since run 11 rebuilt the
+stages in the same folder before they were read.
