@@ -5,13 +5,14 @@
 
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 
-# Every stage to GDS and the views, the sign-off command, then every own
-# check. Each step runs even when an earlier one fails, so that one run shows
-# every miss, and the target fails if any step did.
+# Every stage to GDS and the views, the sign-off command with its figures
+# recorded in runs/signoff.csv, then every own check. Each step runs even
+# when an earlier one fails, so that one run shows every miss, and the
+# target fails if any step did.
 signoff:
 	$(MAKE) --no-print-directory finish views
 	@failed=""; \
-	for step in "signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
+	for step in "signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT)" \
 	            "$(MAKE) --no-print-directory gate" \
 	            "$(MAKE) --no-print-directory check-floorplan" \
 	            "$(MAKE) --no-print-directory figures" \
