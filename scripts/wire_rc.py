@@ -226,6 +226,42 @@ def fit(arguments):
 # Check
 # ------------------------------------------------------------------------------
 
+# Routed length in um of every net on each layer
+def read_layers(path):
+    layers = {}
+    for line in open(path):
+        parts = line.split()
+        if len(parts) != len(LAYERS) + 1:
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+        layers[parts[0]] = [float(value) for value in parts[1:]]
+    if not layers:
+        raise ValueError(f"{path}: no nets")
+    return layers
+
+
+# The best that any per-layer estimate could reach: values fitted to the
+# routed lengths on each layer, which no estimate before routing knows, so
+# that what is left is the spread of capacitance per um within a layer
+# (neighbours and coupling). Printed, not judged.
+def ceiling(folder, nets, extracted, long_names):
+    layers = read_layers(os.path.join(folder, "layers.txt"))
+    for kind in ("SIGNAL", "CLOCK"):
+        names = [name for name in long_names if nets[name][0] == kind and name in layers
+                 and name in extracted and extracted[name][0] > 0]
+        if len(names) < 50:
+            print(f"wire rc: {kind.lower()} nets: {len(names)} long nets, too few to fit a ceiling on")
+            continue
+        lengths = numpy.array([layers[name] for name in names])
+        cap = numpy.array([extracted[name][0] for name in names])
+        used = lengths.sum(axis=0) > 0
+        values = fit_capacitance(lengths[:, used], cap)
+        best = share((lengths[:, used] / cap[:, None]) @ values, CAP_TOLERANCE)
+        per_um = ", ".join(f"{layer} {value:.4f}" for layer, value in zip(numpy.array(LAYERS)[used], values))
+        print(f"wire rc: {kind.lower()} nets: per-layer values fitted to the routed lengths bring "
+              f"{best:.1%} of {len(names)} long nets within {CAP_TOLERANCE:.0%} (ceiling, not judged; "
+              f"fF/um {per_um})")
+
+
 def check(arguments):
     folder = arguments.estimates
     nets = read_nets(os.path.join(folder, "nets.txt"))
@@ -252,6 +288,7 @@ def check(arguments):
         if len(kind_ratios):
             print(f"wire rc: {kind.lower()} nets over {LONG_NET_UM:.0f} um: {len(kind_ratios)}, median estimate "
                   f"over extraction {numpy.median(kind_ratios):.3f}, {share(kind_ratios, CAP_TOLERANCE):.1%} within")
+    ceiling(folder, nets, extracted, long_names)
     loaded = numpy.array([(estimated[name][0] + nets[name][2]) / (extracted[name][0] + nets[name][2])
                           for name in long_names if name in estimated and name in extracted])
     print(f"wire rc: with the pin capacitance on both sides, {share(loaded, CAP_TOLERANCE):.1%} within "

@@ -60,6 +60,40 @@ close $channel
 if {$routed == 0} {
     error "wire rc: $::env(RC_LAYOUT) holds no routed net"
 }
+
+# Routed length in um of every net on each layer, from the centre lines of
+# its wire segments
+set channel [open $out/layers.txt w]
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    array unset length
+    foreach layer $layers {
+        set length($layer) 0
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {![info exists length($layer)]} {
+            continue
+        }
+        set dx [expr {[$shape xMax] - [$shape xMin]}]
+        set dy [expr {[$shape yMax] - [$shape yMin]}]
+        incr length($layer) [expr {max($dx, $dy) - min($dx, $dy)}]
+    }
+    set line [$net getName]
+    foreach layer $layers {
+        append line [format " %.3f" [expr {$length($layer) / double($dbu)}]]
+    }
+    puts $channel $line
+}
+close $channel
 puts "wire rc: $routed routed nets"
 
 # ------------------------------------------------------------------------------
