@@ -101,3 +101,6 @@ stacks there, whose M5 landings can merge into wide horizontal shapes. This
 was not reworked before the end of the session, so the rule stands in the
 pending list with its figure. The deck ran on 90 of the 448 windows, so other
 windows were not judged.
+
+The picture ``r11_route.png`` shows the routed layout of run 11 without the
+power grid.
