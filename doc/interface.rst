@@ -334,9 +334,10 @@ APB crossing.
    * - ``rst_core_n``
      - 40 ns
      - Core state, event FIFO, decision buffer, summaries, status counters,
-       time base and the runtime state of every class and aggregate. Class
-       and aggregate curves in the memories are kept. The APB side of the
-       crossing is cleared too.
+       time base and the runtime state of every class and aggregate. The
+       STAGE and RESULT registers read 0 afterwards. Class and aggregate
+       curves in the memories are kept. The APB side of the crossing is
+       cleared too.
    * - ``rst_apb_n``
      - 40 ns
      - APB slave and both sides of the APB crossing. Scheduling goes on.

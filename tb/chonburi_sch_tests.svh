@@ -94,6 +94,35 @@
     end
   endtask
 
+  // STAGE registers still hold the values written over APB
+  task automatic stage_expect(input logic [31:0] written[6], input string after);
+    logic [31:0] value;
+    for (int number = 0; number < 6; number++) begin
+      apb_read(ADDR_STAGE0 + 16'(4 * number), value);
+      if (value !== (written[number] & stage_mask(number))) begin
+        fail($sformatf("STAGE%0d reads 0x%08h after %s, written 0x%08h", number, value, after,
+                       written[number] & stage_mask(number)));
+      end
+    end
+  endtask
+
+  // STAGE and RESULT registers read 0 after a core reset
+  task automatic cleared_expect(input string after);
+    logic [31:0] value;
+    for (int number = 0; number < 6; number++) begin
+      apb_read(ADDR_STAGE0 + 16'(4 * number), value);
+      if (value !== '0) begin
+        fail($sformatf("STAGE%0d reads 0x%08h after %s, expected 0", number, value, after));
+      end
+    end
+    for (int number = 0; number < 10; number++) begin
+      apb_read(ADDR_RESULT0 + 16'(4 * number), value);
+      if (value !== '0) begin
+        fail($sformatf("RESULT%0d reads 0x%08h after %s, expected 0", number, value, after));
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // workload: many classes, both criteria, APB commands under load
   // --------------------------------------------------------------------------
@@ -279,6 +308,80 @@
   // apb: registers, table commands and errors
   // --------------------------------------------------------------------------
 
+  // STAGE values written after a read of class 31 or aggregate 7 must stay as
+  // written over idle cycles, write commands and TIME writes, and must be the
+  // values that the write command stores. The RESULT registers keep the read.
+  task automatic staging_kept();
+    logic [31:0] stage[6];
+    logic [31:0] loaded[6];
+    int          slope1;
+    int          slope2;
+
+    // Class read, then a new value in every STAGE word
+    audit(0, 31);
+    loaded = primary().stage_result;
+    slope1 = slope_of(2.5);
+    slope2 = slope_of(0.6);
+    set_stage(stage, slope1, slope2, 1500, factor_of(slope1, slope2), slope_of(0.9), 1, !loaded[5][1]);
+    for (int number = 0; number < 6; number++) begin
+      if ((stage[number] & stage_mask(number)) === loaded[number]) begin
+        fail($sformatf("STAGE%0d value 0x%08h equals the class read, so its loss cannot be seen", number,
+                       stage[number]));
+      end
+      apb_write(ADDR_STAGE0 + 16'(4 * number), stage[number]);
+      stage_shadow[number] = stage[number] & stage_mask(number);
+    end
+    stage_known = 1;
+    core_cycles(120);
+    stage_expect(stage, "120 idle cycles");
+    results_expect(0);
+
+    // Class write from the kept STAGE words, then TIME
+    leaf_write(31, stage);
+    stage_expect(stage, "a class write");
+    results_expect(0);
+    time_write(primary().now + 32'h0000_8000);
+    core_cycles(60);
+    stage_expect(stage, "a TIME write");
+    results_expect(0);
+    audit(0, 31);
+
+    // Aggregate read loads STAGE4 alone
+    audit(1, 7);
+    stage[4] = slope_of(1.75);
+    if (stage[4] === primary().stage_result[4]) begin
+      fail("aggregate 7 already has the slope that STAGE4 is to hold");
+    end
+    apb_write(ADDR_STAGE0 + 16'd16, stage[4]);
+    stage_shadow[4] = stage[4];
+    stage_known     = 1;
+    core_cycles(150);
+    stage_expect(stage, "an aggregate read and 150 idle cycles");
+    results_expect(0);
+
+    // Aggregate write from the kept STAGE4, then TIME
+    configure_aggregate(7, stage[4]);
+    stage_expect(stage, "an aggregate write");
+    results_expect(0);
+    time_write(primary().now + 32'h0000_8000);
+    core_cycles(60);
+    stage_expect(stage, "a TIME write");
+    results_expect(0);
+    audit(1, 7);
+
+    // Class write with STAGE4 set after the aggregate read
+    stage[4] = slope_of(1.1);
+    apb_write(ADDR_STAGE0 + 16'd16, stage[4]);
+    stage_shadow[4] = stage[4];
+    stage_known     = 1;
+    core_cycles(80);
+    stage_expect(stage, "an aggregate read and 80 idle cycles");
+    leaf_write(31, stage);
+    stage_expect(stage, "a class write");
+    results_expect(0);
+    audit(0, 31);
+  endtask
+
   task automatic test_apb();
     logic [31:0] value;
     logic [31:0] stage[6];
@@ -370,6 +473,7 @@
     configure_leaf(30, slope_of(2.0), slope_of(1.0), 500, factor_of(slope_of(2.0), slope_of(1.0)), slope_of(1.5), 1, 1);
     results_expect(0);
     audit_range(28, 31);
+    staging_kept();
 
     // Unused command bits are ignored
     begin
@@ -428,6 +532,19 @@
     status_check(ADDR_TIME);
     audit_range(16, 23);
     apb_expect(ADDR_STATUS, 32'd0);
+
+    // Core reset after a class read clears STAGE and RESULT
+    audit(0, 17);
+    if (primary().result[7] == '0) begin
+      fail("class 17 has no decisions, so a RESULT word left over a reset cannot be seen");
+    end
+    pulse_resets(1, 0, 0, 40.0);
+    wait_core_running();
+    repeat (4) begin
+      @(posedge clk_apb);
+    end
+    apb_expect(ADDR_STATUS, 32'd0);
+    cleared_expect("a core reset");
   endtask
 
   // --------------------------------------------------------------------------
