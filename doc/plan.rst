@@ -749,3 +749,29 @@ design-review cases that each covers and the figures it prints are listed in
 the design review document. Figures named ``decision_interval_cycles`` and
 ``event_latency_cycles`` are printed by every backlogged and every latency run,
 and are bounded at 8 and 20.
+
+The sign-off mutation run draws 30 faults over the whole RTL and 20 in its
+control logic. Two of them are not caught by the testbench, and neither can
+change an output, as the table below explains. Both were judged by reading
+the RTL. The mutation tool's own proof did not finish on a design of this
+size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Fault
+     - Change
+     - Why no output changes
+   * - Sweep bound (``sch_decide``, ``beyond_bound``)
+     - Bit 26 of the difference is held at 1 in the test that the low 30
+       bits are not zero.
+     - The change matters only when the difference is exactly 2^30. The
+       bound then returns the reference minus (or plus) 2^30, which is the
+       value itself.
+   * - TIME command decode (``sch_cfg``, command index)
+     - A TIME write loads the command index from its data, as an aggregate
+       command would.
+     - A TIME command reads and writes no memory row, so the index reaches
+       only address pins whose enables are low. Every class or aggregate
+       command loads the index again.
