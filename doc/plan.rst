@@ -750,6 +750,13 @@ the design review document. Figures named ``decision_interval_cycles`` and
 ``event_latency_cycles`` are printed by every backlogged and every latency run,
 and are bounded at 8 and 20.
 
+Where the interface leaves the interval of an APB command free, the
+testbench keeps one reference model for each interval in which the command
+can take effect, merges equal ones, and fails beyond 48. The ``apb`` run
+reaches 20 in its step that checks results over other commands, and reached
+50 when that step was moved about 0.6 us later, so a change to that run must
+keep an eye on the count that the bench prints.
+
 The sign-off mutation run draws 30 faults over the whole RTL and 20 in its
 control logic. Two of them are not caught by the testbench, and neither can
 change an output, as the table below explains. Both were judged by reading
