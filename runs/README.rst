@@ -183,6 +183,16 @@ record of the run describes.
      - 0
      - 22541
      - `r12_signoff.rst <r12_signoff.rst>`_
+   * - 13
+     - 5e4e671
+     - GDS
+     - +24.8
+     - 0
+     - +13.0
+     - 42
+     - 0
+     - 22541
+     - `r12_signoff.rst <r12_signoff.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the

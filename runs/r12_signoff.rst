@@ -1,10 +1,10 @@
 .. ============================================================================
 .. r12_signoff.rst
-.. Run 12: M5 via widths and the first clean sign-off
+.. Runs 12 and 13: M5 via widths and clean sign-off runs
 .. ============================================================================
 
 =====================================
-Run 12: Via Widths and Sign-Off
+Runs 12 and 13: Via Widths, Sign-Off
 =====================================
 
 1. Cause
@@ -94,11 +94,34 @@ which stays open with its figures in the pending list:
    margins: PASS over 5 stages
    scan shift: chain 15  length    88  invert 0   1090 bits checked      0 wrong
 
-4. Not Checked
+4. Run 13
+=========
+
+The mutation run of run 12 left three survivors. One of them reloaded the
+RESULT registers from the engine's copy of the last read, which has no reset,
+and so differed only after a core reset. The ``apb`` run now checks that a
+core reset clears STAGE and RESULT, and that STAGE values written after a read
+survive idle cycles, write commands and TIME writes. ``make signoff`` was then
+run again from a clean checkout of commit ``5e4e671``, which changes the
+testbench and the documents only. It gave the same verdict and figures in 37
+minutes, with the same final DEF.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1646 s
+           note: survivor 23 (all): rtl/sch_decide.sv:254: bit 26 of 'reference - value' stuck at 1 in 'difference[29:0] != '0', ...
+           note: survivor 109 (control): rtl/sch_cfg.sv:238: the case match for 'cmd_op <= CMD_TIME_WRITE;' stuck at 0, ...
+   SIGNOFF PASS chonburi_sch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants were caught at 29 of 30 and 19 of 20. The two survivors cannot
+change an output, for the reasons given in the specification's verification
+section. This was judged by reading the RTL, since the tool's own proof did
+not finish.
+
+5. Not Checked
 ==============
 
-The deck again ran on 90 of the 448 windows. The stack widths were derived
-from the via definitions rather than from a check of every window. The
-mutation run left three survivors, which are discussed in the specification's
-verification section. The picture ``r12_route.png`` shows the routed layout
-of this run without the power grid.
+The deck ran on 90 of the 448 windows in both runs. The stack widths were
+derived from the via definitions rather than from a check of every window.
+The wire RC correlation stays open. The picture ``r12_route.png`` shows the
+routed layout of both runs without the power grid.
