@@ -121,7 +121,10 @@ not finish.
 5. Not Checked
 ==============
 
-The deck ran on 90 of the 448 windows in both runs. The stack widths were
-derived from the via definitions rather than from a check of every window.
+The deck ran on 90 of the 448 windows in both runs. On the run 13 layout it
+was run four more times with ``--only drc`` and seeds 2 to 5, each drawing
+another 90 windows, and every draw passed. The draws may overlap, so not every
+window was judged. The stack widths were derived from the via definitions
+rather than from a check of every window.
 The wire RC correlation stays open. The picture ``r12_route.png`` shows the
 routed layout of both runs without the power grid.
