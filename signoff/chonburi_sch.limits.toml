@@ -90,3 +90,13 @@ max    = 8.0
 [[goal]]
 figure = "bench_max_event_latency_cycles"
 max    = 20.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline that 50% starting utilization gives to the frozen netlist:
+# a 314.6 x 125.8 um core at 2.5:1 inside a 318.9 x 130.1 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 41500.0
