@@ -14,6 +14,7 @@ NETLIST   := $(FLOW_DIR)/synth/$(TOP).v
 
 # The layout scripts find their inputs through these
 export FLOW_DIR
+export FLOW_BLOCK   = $(TOP)
 export FLOW_SDC     = $(FUNC_SDC)
 export FLOW_TECH    = $(TECH)
 export FLOW_NETLIST = $(NETLIST)
@@ -32,17 +33,17 @@ include flow/signoff.mk
 # A stage runs again only when the content of its inputs changes. Each
 # stage's .sum file lists their checksums and is rewritten only when they
 # differ, so its time stamp follows the content and not the file dates.
-LAYOUT_LIB   := flow/lib/common.tcl flow/settings/common.tcl
+BLOCK        := flow/$(TOP)
+LAYOUT_LIB   := flow/lib/common.tcl $(BLOCK)/setup.tcl
 INPUTS_tech      := flow/tech/setup.tcl
 INPUTS_synth     := $(TECH) tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
-INPUTS_floorplan := $(NETLIST) $(LAYOUT_LIB) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl $(FUNC_SDC)
-INPUTS_pdn       := $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_LIB) flow/pdn.tcl flow/settings/pdn.tcl
-INPUTS_place     := $(FLOW_DIR)/3_pdn.odb $(LAYOUT_LIB) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl $(FUNC_SDC)
-INPUTS_cts       := $(FLOW_DIR)/4_place.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/cts.tcl flow/settings/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
-INPUTS_route     := $(FLOW_DIR)/5_cts.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/route.tcl flow/settings/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
-INPUTS_eco       := $(FLOW_DIR)/6_route.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/eco.tcl flow/settings/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
-INPUTS_finish    := $(FLOW_DIR)/6_eco.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/finish.tcl flow/settings/finish.tcl flow/gds_merge.py
-
+INPUTS_floorplan := $(NETLIST) $(LAYOUT_LIB) $(BLOCK)/floorplan.tcl flow/lib/scan_swap.tcl $(BLOCK)/settings/floorplan.tcl $(FUNC_SDC)
+INPUTS_pdn       := $(FLOW_DIR)/2_floorplan.odb $(LAYOUT_LIB) flow/lib/pdn.tcl $(BLOCK)/settings/pdn.tcl
+INPUTS_place     := $(FLOW_DIR)/3_pdn.odb $(LAYOUT_LIB) flow/lib/place.tcl $(wildcard $(BLOCK)/regions.tcl) flow/lib/scan_stitch.tcl $(BLOCK)/settings/place.tcl $(FUNC_SDC)
+INPUTS_cts       := $(FLOW_DIR)/4_place.odb $(LAYOUT_LIB) flow/lib/corners.tcl $(BLOCK)/clock.tcl $(BLOCK)/settings/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_route     := $(FLOW_DIR)/5_cts.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/lib/route.tcl $(BLOCK)/settings/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_eco       := $(FLOW_DIR)/6_route.odb $(LAYOUT_LIB) flow/lib/corners.tcl $(BLOCK)/eco.tcl $(BLOCK)/settings/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_finish    := $(FLOW_DIR)/6_eco.odb $(LAYOUT_LIB) flow/lib/corners.tcl flow/lib/finish.tcl $(BLOCK)/settings/finish.tcl flow/lib/gds_merge.py
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -63,27 +64,27 @@ $(TECH): $(FLOW_DIR)/tech.sum
 # ==============================================================================
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
-	FLOW_STAGE=floorplan $(PNR_RUN) $(FLOW_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+	FLOW_STAGE=floorplan $(PNR_RUN) $(FLOW_DIR)/floorplan.log $(BLOCK)/floorplan.tcl > /dev/null
 	@grep -h "^floorplan:\|^scan swap:" $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.sum
-	FLOW_STAGE=pdn $(PNR_RUN) $(FLOW_DIR)/pdn.log flow/pdn.tcl > /dev/null
+	FLOW_STAGE=pdn $(PNR_RUN) $(FLOW_DIR)/pdn.log flow/lib/pdn.tcl > /dev/null
 
 $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.v &: $(FLOW_DIR)/place.sum
-	FLOW_STAGE=place $(PNR_RUN) $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
+	FLOW_STAGE=place $(PNR_RUN) $(FLOW_DIR)/place.log flow/lib/place.tcl > /dev/null
 	@head -3 $(FLOW_DIR)/reports/4_place.rpt
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.sum
-	FLOW_STAGE=cts $(PNR_RUN) $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	FLOW_STAGE=cts $(PNR_RUN) $(FLOW_DIR)/cts.log $(BLOCK)/clock.tcl > /dev/null
 	@head -3 $(FLOW_DIR)/reports/5_cts.rpt
 	@cat $(FLOW_DIR)/reports/5_cts_clocks.rpt
 
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.sum
-	FLOW_STAGE=route $(PNR_RUN) $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+	FLOW_STAGE=route $(PNR_RUN) $(FLOW_DIR)/route.log flow/lib/route.tcl > /dev/null
 	@head -3 $(FLOW_DIR)/reports/6_route.rpt
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
-	FLOW_STAGE=eco $(PNR_RUN) $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+	FLOW_STAGE=eco $(PNR_RUN) $(FLOW_DIR)/eco.log $(BLOCK)/eco.tcl > /dev/null
 	@grep -h "^eco:" $(FLOW_DIR)/eco.log
 	@head -3 $(FLOW_DIR)/reports/6_eco.rpt
 
@@ -91,8 +92,8 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.sum
 KIT_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/finish.sum
-	FLOW_STAGE=finish $(PNR_RUN) $(FLOW_DIR)/finish.log flow/finish.tcl > /dev/null
-	klayout -zz -r flow/gds_merge.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	FLOW_STAGE=finish $(PNR_RUN) $(FLOW_DIR)/finish.log flow/lib/finish.tcl > /dev/null
+	klayout -zz -r flow/lib/gds_merge.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    -rd def_file=$(FLOW_DIR)/6_final.def -rd gds=$(FLOW_DIR)/6_final.gds \
 	    -rd lefs="$$(echo 'source $(TECH); puts [concat $$::tech(lef_tech) $$::tech(lef_cells) $$::tech(lef_macros)]' | tclsh)" \
 	    -rd gds_in="$(KIT_GDS)" > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
@@ -103,7 +104,7 @@ VIEW_CORNERS := slow typical fast
 
 views: $(FLOW_DIR)/6_final.odb
 	for corner in $(VIEW_CORNERS); do \
-	    FLOW_STAGE=views VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	    FLOW_STAGE=views VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/views_$$corner.log flow/lib/views.tcl > /dev/null || exit 1; \
 	done
 	cp $(FLOW_DIR)/6_final.v $(FLOW_DIR)/views/$(TOP).v
 	@ls $(FLOW_DIR)/views
@@ -129,7 +130,7 @@ PICTURE_STAGE ?= 4_place
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def \
 	    PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE).png PICTURE_RESOLUTION=0.25 \
-	    openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	    openroad -exit flow/lib/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 .PHONY: picture
 
@@ -265,7 +266,7 @@ check-xreset-bad:
 
 RC_FIT_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 RC_LAYOUT     ?= $(FLOW_DIR)/6_final.odb
-RC_VALUES     ?= flow/settings/layer_rc.tcl
+RC_VALUES     ?= $(BLOCK)/layer_rc.tcl
 RC_KIT        := $(dir $(TECH))layer_rc.tcl
 RC_PATHS      := 200
 RC_DIR        ?= $(CHECK_DIR)/rc
@@ -281,7 +282,7 @@ layer-rc: $(TECH)
 	    $(PNR_RUN) $(CHECK_DIR)/rc_fit/estimates.log scripts/wire_rc.tcl > /dev/null \
 	    || (tail -5 $(CHECK_DIR)/rc_fit/estimates.log; exit 1)
 	python3 scripts/wire_rc.py fit --estimates $(CHECK_DIR)/rc_fit --kit $(RC_KIT) \
-	    --layout $(notdir $(RC_FIT_LAYOUT)) --output flow/settings/layer_rc.tcl
+	    --layout $(notdir $(RC_FIT_LAYOUT)) --output $(BLOCK)/layer_rc.tcl
 
 # Estimates of the final layout against its extraction
 check-rc: $(TECH)
@@ -309,14 +310,14 @@ check-rc-bad:
 MARGIN_FINAL ?= $(firstword $(shell ls -t build/signoff-*/report.json build/signoff/$(TOP)/report.json 2>/dev/null))
 
 check-margins:
-	python3 scripts/stage_margins.py --margins flow/settings/margins.tcl --reports $(FLOW_DIR)/reports \
+	python3 scripts/stage_margins.py --margins $(BLOCK)/margins.tcl --reports $(FLOW_DIR)/reports \
 	    --final $(MARGIN_FINAL)
 
 # Stage reports whose sign-off slack lost 16 ps after routing, which the
 # check must refuse
 check-margins-bad:
 	@mkdir -p $(CHECK_DIR)
-	! python3 scripts/stage_margins.py --margins flow/settings/margins.tcl --reports tests/cases/margins_bad \
+	! python3 scripts/stage_margins.py --margins $(BLOCK)/margins.tcl --reports tests/cases/margins_bad \
 	    --final tests/cases/margins_bad/report.json > $(CHECK_DIR)/margins_bad.log 2>&1
 	cat $(CHECK_DIR)/margins_bad.log
 	grep -q "6_route .* FAIL" $(CHECK_DIR)/margins_bad.log

@@ -13,7 +13,7 @@ GATE_MODES := func $(FUNC_SDC) shift $(SHIFT_SDC)
 
 # The gate on a database with mode and SDC pairs. Words: log, database, modes.
 gate_run = FLOW_STAGE=gate GATE_DIR=$(basename $(1)) GATE_DB=$(2) GATE_MODES="$(3)" \
-    $(PNR_RUN) $(1) flow/gate.tcl > /dev/null
+    $(PNR_RUN) $(1) flow/lib/gate.tcl > /dev/null
 
 # A copy of the placed database edited by a script of tests/cases
 case_db = CASE_DB=$(FLOW_DIR)/4_place.odb CASE_OUT=$(GATE_BAD)/$(1).odb \

@@ -18,7 +18,8 @@ CHAINS = {"core": 13, "fabric": 2, "apb": 1}
 
 def read_settings(folder):
     settings = {}
-    for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
+    paths = [os.path.join(folder, "setup.tcl")] + sorted(glob.glob(os.path.join(folder, "settings", "*.tcl")))
+    for path in paths:
         for line in open(path):
             match = re.match(r"set ::settings\(([\w,]+)\)\s+(.+)$", line.strip())
             if match:
@@ -301,7 +302,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
-    parser.add_argument("--settings", default="flow/settings", help="folder of the flow settings")
+    parser.add_argument("--settings", default="flow/chonburi_sch", help="folder of the block's flow files")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 

@@ -4,14 +4,15 @@
 # ==============================================================================
 
 set ::flow(dir)      $::env(FLOW_DIR)
-set ::flow(top)      chonburi_sch
+set ::flow(top)      $::env(FLOW_BLOCK)
+set ::flow(block)    [file join [file dirname [file dirname [info script]]] $::flow(top)]
 set ::flow(sdc)      $::env(FLOW_SDC)
 set ::flow(reports)  $::flow(dir)/reports
 file mkdir $::flow(reports)
 
 source $::env(FLOW_TECH)
-source [file dirname [info script]]/../settings/common.tcl
-source [file dirname [info script]]/../settings/$::env(FLOW_STAGE).tcl
+source $::flow(block)/setup.tcl
+source $::flow(block)/settings/$::env(FLOW_STAGE).tcl
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -89,7 +90,7 @@ proc report_stage {name} {
     set report $::flow(reports)/$name.rpt
     estimate_parasitics -placement
     set channel [open $report w]
-    foreach clock {clk_core clk_fabric clk_apb} {
+    foreach clock $::settings(clocks) {
         puts $channel [format "%-12s %s" $clock [clock_summary $clock]]
     }
     close $channel

@@ -54,11 +54,7 @@ proc port_registers {ports} {
 # between it and a register on a port path
 proc report_port_clocks {report} {
     set channel [open $report w]
-    foreach {clock ports} {
-        clk_core   {evt_* dec_*}
-        clk_fabric {fab_in_data* fab_out_data*}
-        clk_apb    {apb_*}
-    } {
+    foreach {clock ports} $::settings(port_clocks) {
         set registers [port_registers [get_ports $ports]]
         dict for {corner pins} [::clock_arrival::sinks $clock] {
             set mean [::clock_arrival::mean $pins]
@@ -94,7 +90,7 @@ proc clock_hold {clock} {
 proc report_parasitic_stage {name} {
     set report $::flow(reports)/$name.rpt
     set channel [open $report w]
-    foreach clock {clk_core clk_fabric clk_apb} {
+    foreach clock $::settings(clocks) {
         puts $channel [format "%-12s %s  %s" $clock [clock_summary $clock] [clock_hold $clock]]
     }
     close $channel

@@ -3,7 +3,7 @@
 # Outline, macros, pins and scan flop swap
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
+source [file dirname [info script]]/../lib/common.tcl
 
 read_libraries
 read_verilog $::env(FLOW_NETLIST)
@@ -158,6 +158,6 @@ place_pins -hor_layers $::settings(pin_layer_hor) -ver_layers $::settings(pin_la
 # Scan flops
 # ==============================================================================
 
-source [file dirname [info script]]/scan_swap.tcl
+source [file dirname [info script]]/../lib/scan_swap.tcl
 
 save_stage 2_floorplan

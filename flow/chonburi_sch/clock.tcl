@@ -1,10 +1,10 @@
 # ==============================================================================
-# cts.tcl
+# clock.tcl
 # Clock trees, port budgets and timing repair
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
-source [file dirname [info script]]/lib/corners.tcl
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/corners.tcl
 
 load_corner_stage 4_place
 set block [ord::get_db_block]

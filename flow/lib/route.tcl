@@ -3,8 +3,8 @@
 # Global route, repair, antennas and detailed route
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
-source [file dirname [info script]]/lib/corners.tcl
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
 load_corner_stage 5_cts

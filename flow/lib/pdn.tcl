@@ -3,7 +3,7 @@
 # Taps and the power grid
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
+source [file dirname [info script]]/common.tcl
 
 load_stage 2_floorplan
 

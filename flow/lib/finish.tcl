@@ -3,8 +3,8 @@
 # Row fill and the final database
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
-source [file dirname [info script]]/lib/corners.tcl
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
 load_corner_stage 6_eco

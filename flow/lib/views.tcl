@@ -3,7 +3,7 @@
 # Hand-off views of the final layout, one corner a session
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
+source [file dirname [info script]]/common.tcl
 
 # With several corners loaded, a fast view would take the slow corner's
 # clock-to-output, so each corner is written by a session of its own.
@@ -26,7 +26,7 @@ read_db $::flow(dir)/6_final.odb
 set channel [open $::flow(sdc)]
 set text [read $channel]
 close $channel
-set channel [open $views/chonburi_sch_views.sdc w]
+set channel [open $views/$::flow(top)_views.sdc w]
 foreach line [split $text \n] {
     if {![string match set_driving_cell* $line]} {
         puts $channel $line
@@ -35,7 +35,7 @@ foreach line [split $text \n] {
 close $channel
 
 set ::clock_tree_built 1
-read_sdc $views/chonburi_sch_views.sdc
+read_sdc $views/$::flow(top)_views.sdc
 source $::tech(rc)
 
 # ==============================================================================
@@ -43,15 +43,15 @@ source $::tech(rc)
 # ==============================================================================
 
 extract_parasitics -ext_model_file $::tech(rcx_rules)
-write_spef $views/chonburi_sch_$corner.spef
-read_spef $views/chonburi_sch_$corner.spef
-write_timing_model -library_name chonburi_sch_$corner $views/chonburi_sch_$corner.lib
+write_spef $views/$::flow(top)_$corner.spef
+read_spef $views/$::flow(top)_$corner.spef
+write_timing_model -library_name $::flow(top)_$corner $views/$::flow(top)_$corner.lib
 
 # ==============================================================================
 # Abstract and constraints
 # ==============================================================================
 
 if {$corner eq "slow"} {
-    write_abstract_lef $views/chonburi_sch.lef
-    write_sdc $views/chonburi_sch.sdc
+    write_abstract_lef $views/$::flow(top).lef
+    write_sdc $views/$::flow(top).sdc
 }

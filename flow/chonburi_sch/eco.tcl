@@ -3,8 +3,8 @@
 # Last repairs on the routed design
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
-source [file dirname [info script]]/lib/corners.tcl
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/corners.tcl
 
 set ::clock_tree_built 1
 load_corner_stage 6_route

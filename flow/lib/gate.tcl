@@ -3,7 +3,7 @@
 # Constraint, macro and supply gate on the placed layout
 # ==============================================================================
 
-source [file dirname [info script]]/lib/common.tcl
+source [file dirname [info script]]/common.tcl
 
 set gate_dir $::env(GATE_DIR)
 file mkdir $gate_dir
