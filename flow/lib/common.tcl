@@ -34,10 +34,16 @@ proc read_libraries {} {
 # Stages
 # ------------------------------------------------------------------------------
 
+# Wire values: the kit's, then the block's own where it has them, fitted
+# to the extraction of its routed layout
 proc read_constraints {} {
     read_sdc $::flow(sdc)
     source $::tech(rc)
-    set_wire_rc -clock -layer M5
+    if {[file exists $::flow(block)/layer_rc.tcl]} {
+        source $::flow(block)/layer_rc.tcl
+    } else {
+        set_wire_rc -clock -layer M5
+    }
 }
 
 proc load_stage {name} {
