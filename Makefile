@@ -299,7 +299,25 @@ check-rc-bad:
 	    RC_DIR=$(CHECK_DIR)/rc_bad > $(CHECK_DIR)/rc_bad.log 2>&1
 	grep "FAIL capacitance within 10% on [0-9]\.[0-9]% " $(CHECK_DIR)/rc_bad.log
 
-.PHONY: layer-rc check-rc check-rc-bad
+# Spread of the estimate over the extraction, by net class and by cause,
+# with the worst paths timed again on clock nets scaled to their extraction
+RC_SPLIT_DIR ?= $(CHECK_DIR)/rc_split
+RC_SPLIT_ENV  = RC_LAYOUT=$(RC_LAYOUT) RC_OUT=$(RC_SPLIT_DIR) RC_VALUES=$(RC_VALUES) RC_PATHS=$(RC_PATHS)
+
+rc-split: THREADS = 4
+rc-split: $(TECH)
+	test -f $(RC_LAYOUT)
+	@rm -rf $(RC_SPLIT_DIR)
+	@mkdir -p $(RC_SPLIT_DIR)
+	$(RC_SPLIT_ENV) RC_MODE=split $(PNR_RUN) $(RC_SPLIT_DIR)/estimates.log scripts/wire_rc.tcl > /dev/null \
+	    || (tail -5 $(RC_SPLIT_DIR)/estimates.log; exit 1)
+	python3 scripts/wire_rc.py scale --estimates $(RC_SPLIT_DIR)
+	$(RC_SPLIT_ENV) RC_MODE=retime $(PNR_RUN) $(RC_SPLIT_DIR)/retime.log scripts/wire_rc.tcl > /dev/null \
+	    || (tail -5 $(RC_SPLIT_DIR)/retime.log; exit 1)
+	python3 scripts/wire_rc.py analyse --estimates $(RC_SPLIT_DIR) --values $(RC_VALUES) > $(RC_SPLIT_DIR)/split.txt
+	@cat $(RC_SPLIT_DIR)/split.txt
+
+.PHONY: layer-rc check-rc check-rc-bad rc-split
 
 # ------------------------------------------------------------------------------
 # Stage margins

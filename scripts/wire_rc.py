@@ -328,6 +328,416 @@ def check(arguments):
     print("wire rc: PASS")
 
 
+# ------------------------------------------------------------------------------
+# Analysis of the spread
+# ------------------------------------------------------------------------------
+
+PITCH_UM = numpy.array([0.036, 0.036, 0.036, 0.048, 0.048, 0.064, 0.064])
+TILE_UM = 5.0
+HALO_UM = 5.0
+CHANNEL_UM = 40.0
+
+
+# Total, coupling and ground capacitance in fF and pin count of every net
+def read_spef_parts(path):
+    names = {}
+    nets = {}
+    cap_unit = None
+    section = None
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*"):
+                parts = line.split()
+                word = parts[0]
+                if section == "map" and len(parts) == 2 and word[1:].isdigit():
+                    names[word] = parts[1]
+                    continue
+                section = None
+                if word == "*D_NET":
+                    if cap_unit is None:
+                        raise ValueError(f"{path}: no units ahead of the nets")
+                    current = [float(parts[2]) * cap_unit, 0.0, 0.0, 0]
+                    nets[names.get(parts[1], parts[1])] = current
+                elif word == "*CONN":
+                    section = "conn"
+                elif word == "*CAP":
+                    section = "cap"
+                elif word == "*NAME_MAP":
+                    section = "map"
+                elif word == "*C_UNIT":
+                    cap_unit = float(parts[1]) * {"FF": 1.0, "PF": 1000.0}[parts[2].upper()]
+                elif word in ("*I", "*P") and section is None and current is not None:
+                    current[3] += 1
+                continue
+            if section == "cap":
+                parts = line.split()
+                if len(parts) == 4:
+                    current[1] += float(parts[3]) * cap_unit
+                elif len(parts) == 3:
+                    current[2] += float(parts[2]) * cap_unit
+                elif parts:
+                    raise ValueError(f"{path}: unparsed capacitor: {line.strip()}")
+    if not nets:
+        raise ValueError(f"{path}: no nets")
+    return nets
+
+
+# Rule, pin count and via count per cut layer of every net, in shape order
+def read_netinfo(path):
+    info = []
+    for line in open(path):
+        parts = line.split()
+        if len(parts) != 3 + len(LAYERS):
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+        info.append((parts[0], parts[1], int(parts[2]), [int(value) for value in parts[3:]]))
+    if not info:
+        raise ValueError(f"{path}: no nets")
+    return info
+
+
+def read_boxes(path, dbu):
+    boxes = {"die": [], "region": [], "macro": []}
+    for line in open(path):
+        parts = line.split()
+        if len(parts) != 6 or parts[0] not in boxes:
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+        boxes[parts[0]].append([float(value) / dbu for value in parts[2:]])
+    if not boxes["die"] or not boxes["macro"]:
+        raise ValueError(f"{path}: no die or no macros")
+    return {kind: numpy.array(values).reshape(-1, 4) for kind, values in boxes.items()}
+
+
+def inside(x, y, boxes, margin=0.0):
+    hit = numpy.zeros(len(x), dtype=bool)
+    for x0, y0, x1, y1 in boxes:
+        hit |= (x >= x0 - margin) & (x <= x1 + margin) & (y >= y0 - margin) & (y <= y1 + margin)
+    return hit
+
+
+# A point lies in a channel when macros face it on both sides, less than
+# CHANNEL_UM apart, within their common height
+def in_channel(x, y, macros):
+    hit = numpy.zeros(len(x), dtype=bool)
+    for left in macros:
+        for right in macros:
+            gap = right[0] - left[2]
+            if gap <= 0 or gap > CHANNEL_UM:
+                continue
+            low, high = max(left[1], right[1]), min(left[3], right[3])
+            hit |= (x > left[2]) & (x < right[0]) & (y >= low) & (y <= high)
+    return hit
+
+
+REGIONS = ["bus band", "over macro", "channel", "beside macro", "open rows"]
+
+
+# Region of most of each net's wire, and the mean track use of the tiles
+# that its wire crosses on its own layers
+def place_nets(shapes, count, boxes):
+    index = shapes[:, 0].astype(int)
+    layer = shapes[:, 1].astype(int)
+    dx = shapes[:, 4] - shapes[:, 2]
+    dy = shapes[:, 5] - shapes[:, 3]
+    length = numpy.maximum(dx, dy) - numpy.minimum(dx, dy)
+    x = (shapes[:, 2] + shapes[:, 4]) / 2
+    y = (shapes[:, 3] + shapes[:, 5]) / 2
+
+    region = numpy.full(len(x), len(REGIONS) - 1)
+    rules = [inside(x, y, boxes["region"]), inside(x, y, boxes["macro"]),
+             in_channel(x, y, boxes["macro"]), inside(x, y, boxes["macro"], HALO_UM)]
+    for order in reversed(range(len(rules))):
+        region[rules[order]] = order
+    by_region = numpy.zeros((count, len(REGIONS)))
+    numpy.add.at(by_region, (index, region), length)
+
+    die = boxes["die"][0]
+    columns = int(numpy.ceil((die[2] - die[0]) / TILE_UM))
+    rows = int(numpy.ceil((die[3] - die[1]) / TILE_UM))
+    column = numpy.clip(((x - die[0]) / TILE_UM).astype(int), 0, columns - 1)
+    row = numpy.clip(((y - die[1]) / TILE_UM).astype(int), 0, rows - 1)
+    use = numpy.zeros((len(LAYERS), columns, rows))
+    numpy.add.at(use, (layer, column, row), length)
+    use *= PITCH_UM[:, None, None] / TILE_UM ** 2
+    seen = use[layer, column, row]
+    weighted = numpy.zeros(count)
+    total = numpy.zeros(count)
+    numpy.add.at(weighted, index, seen * length)
+    numpy.add.at(total, index, length)
+    density = numpy.divide(weighted, total, out=numpy.zeros(count), where=total > 0)
+    return numpy.argmax(by_region, axis=1), density
+
+
+def spread(ratio):
+    return float(numpy.std(numpy.log(ratio)))
+
+
+# Least squares on the relative error, all features kept positive
+def fit_relative(features, extracted):
+    rows = features / extracted[:, None]
+    values, *_ = numpy.linalg.lstsq(rows, numpy.ones(len(extracted)), rcond=None)
+    return rows @ values, values
+
+
+def class_line(label, ratio):
+    if len(ratio) == 0:
+        return f"  {label:<24} {0:>6}"
+    return (f"  {label:<24} {len(ratio):>6} {numpy.median(ratio):>7.3f} "
+            f"{share(ratio, CAP_TOLERANCE):>7.1%}")
+
+
+def class_table(title, labels, ratio):
+    print(f"{title}")
+    print(f"  {'class':<24} {'nets':>6} {'median':>7} {'within':>7}")
+    for label, selected in labels:
+        print(class_line(label, ratio[selected]))
+    print()
+
+
+def analyse(arguments):
+    folder = arguments.estimates
+    nets = read_nets(os.path.join(folder, "nets.txt"))
+    layers = read_layers(os.path.join(folder, "layers.txt"))
+    info = read_netinfo(os.path.join(folder, "netinfo.txt"))
+    estimated = read_spef(os.path.join(folder, "estimated.spef"))
+    no_rule = read_spef(os.path.join(folder, "estimated_no_rule.spef"))
+    extracted = read_spef_parts(os.path.join(folder, "extracted.spef"))
+    per_layer = {layer: read_spef(os.path.join(folder, f"layer_{layer}.spef")) for layer in LAYERS}
+    boxes = read_boxes(os.path.join(folder, "boxes.txt"), arguments.dbu)
+    shapes = numpy.loadtxt(os.path.join(folder, "shapes.txt"), ndmin=2) / [1, 1, *[arguments.dbu] * 4]
+    if shapes.shape[1] != 6:
+        raise ValueError("shapes.txt: six columns expected")
+    region_of, density_of = place_nets(shapes, len(info), boxes)
+    position = {name: order for order, (name, *_) in enumerate(info)}
+
+    names = [name for name, (_, length, _) in nets.items() if length > LONG_NET_UM]
+    missing = [name for name in names if name not in estimated or name not in extracted
+               or name not in position or name not in layers or extracted[name][0] <= 0]
+    if missing:
+        raise ValueError(f"{len(missing)} long nets lack an estimate, extraction or shapes ({missing[0]})")
+    order = numpy.array([position[name] for name in names])
+    kind = numpy.array(["bus" if "fab_" in name else nets[name][0].lower() for name in names])
+    clock = kind == "clock"
+    signal = ~clock
+    ruled = numpy.array([info[position[name]][1] != "none" for name in names])
+    routed = numpy.array([nets[name][1] for name in names])
+    pins = numpy.array([info[position[name]][2] for name in names])
+    cuts = numpy.array([info[position[name]][3] for name in names], dtype=float)
+    detailed = numpy.array([layers[name] for name in names])
+    global_lengths = numpy.array([[per_layer[layer][name][0] for layer in LAYERS] for name in names])
+    estimate = numpy.array([estimated[name][0] for name in names])
+    extraction = numpy.array([extracted[name][0] for name in names])
+    coupling = numpy.array([extracted[name][1] for name in names]) / extraction
+    region = region_of[order]
+    density = density_of[order]
+    ratio = estimate / extraction
+
+    print(f"wire rc: {len(names)} nets over {LONG_NET_UM:.0f} um, estimate over extraction median "
+          f"{numpy.median(ratio):.3f}, {share(ratio, CAP_TOLERANCE):.1%} within {CAP_TOLERANCE:.0%}")
+    print()
+
+    # Classes
+    top = numpy.argmax(detailed, axis=1)
+    class_table("By layer with most routed length", [(LAYERS[i], top == i) for i in range(len(LAYERS))], ratio)
+    edges = [20, 40, 80, 160, 320, numpy.inf]
+    class_table("By routed length (um)", [(f"{low:.0f} to {high:.0f}" if high < numpy.inf else f"over {low:.0f}",
+                                           (routed > low) & (routed <= high)) for low, high in zip(edges, edges[1:])],
+                ratio)
+    bins = [(2, 2), (3, 4), (5, 8), (9, 16), (17, 10 ** 6)]
+    class_table("By pins", [(f"{low}" if low == high else (f"{low} to {high}" if high < 10 ** 6 else f"over {low - 1}"),
+                             (pins >= low) & (pins <= high)) for low, high in bins], ratio)
+    class_table("By type", [("signal", kind == "signal"), ("bus (fab_)", kind == "bus"),
+                            ("clock, with rule", clock & ruled), ("clock, default rule", clock & ~ruled)], ratio)
+    class_table("By region of most wire", [(label, region == i) for i, label in enumerate(REGIONS)], ratio)
+    quartiles = numpy.percentile(coupling, [25, 50, 75])
+    class_table("By coupling share of extracted capacitance",
+                [(f"under {quartiles[0]:.2f}", coupling < quartiles[0]),
+                 (f"{quartiles[0]:.2f} to {quartiles[1]:.2f}", (coupling >= quartiles[0]) & (coupling < quartiles[1])),
+                 (f"{quartiles[1]:.2f} to {quartiles[2]:.2f}", (coupling >= quartiles[1]) & (coupling < quartiles[2])),
+                 (f"over {quartiles[2]:.2f}", coupling >= quartiles[2])], ratio)
+    quartiles = numpy.percentile(density, [25, 50, 75])
+    class_table("By track use around the net",
+                [(f"under {quartiles[0]:.2f}", density < quartiles[0]),
+                 (f"{quartiles[0]:.2f} to {quartiles[1]:.2f}", (density >= quartiles[0]) & (density < quartiles[1])),
+                 (f"{quartiles[1]:.2f} to {quartiles[2]:.2f}", (density >= quartiles[1]) & (density < quartiles[2])),
+                 (f"over {quartiles[2]:.2f}", density >= quartiles[2])], ratio)
+    per_um = extraction / detailed.sum(axis=1)
+    print(f"Extracted fF per routed um against track use: correlation "
+          f"{numpy.corrcoef(per_um[signal], density[signal])[0, 1]:.2f} on signal nets, coupling share median "
+          f"{numpy.median(coupling):.2f}")
+    print()
+
+    # Global route against detailed route
+    global_total = global_lengths.sum(axis=1)
+    detailed_total = detailed.sum(axis=1)
+    length_ratio = global_total / detailed_total
+    print("Global-route length over routed length, percentiles 5 25 50 75 95: "
+          + " ".join(f"{value:.3f}" for value in numpy.percentile(length_ratio, [5, 25, 50, 75, 95])))
+    print(f"  {'layer':<6} {'global um':>10} {'routed um':>10} {'ratio':>6}")
+    for i, layer in enumerate(LAYERS):
+        routed_sum = detailed[:, i].sum()
+        print(f"  {layer:<6} {global_lengths[:, i].sum():>10.0f} {routed_sum:>10.0f} "
+              f"{global_lengths[:, i].sum() / routed_sum if routed_sum else 0:>6.2f}")
+    moved = 0.5 * numpy.abs(global_lengths / global_total[:, None] - detailed / detailed_total[:, None]).sum(axis=1)
+    print(f"  share of length on another layer than routed: median {numpy.median(moved):.2f}")
+    print(f"  nets with global-route length on M1: {(global_lengths[:, 0] > 0).sum()} "
+          f"({global_lengths[:, 0].sum():.0f} um); routed M1 {detailed[:, 0].sum():.0f} um")
+    print()
+
+    # Spread by cause. The log ratio is split into steps from the estimate
+    # to the extraction: global-route length to routed length, global-route
+    # layers to routed layers, then the via and pin capacitance and the
+    # track use that the estimate lacks, each fitted on long signal nets.
+    # A step's share is its covariance with the whole, so that the shares
+    # add up to one and a step that offsets another comes out negative.
+    values = numpy.array([read_values(arguments.values)[layer][1] for layer in LAYERS])
+    step_length = (global_lengths @ values) * detailed_total / global_total
+    step_layers = detailed @ values
+    extra = numpy.hstack([cuts, pins[:, None]])
+    weights, *_ = numpy.linalg.lstsq(extra[signal] / extraction[signal, None],
+                                     1.0 - step_layers[signal] / extraction[signal], rcond=None)
+    step_vias = step_layers + extra @ weights
+    slope = numpy.polyfit(density[signal], extraction[signal] / step_vias[signal], 1)
+    step_use = step_vias * numpy.polyval(slope, density)
+    parts = [("length", estimate / step_length), ("layers", step_length / step_layers),
+             ("vias and pins", step_layers / step_vias), ("track use", step_vias / step_use),
+             ("left", step_use / extraction)]
+    print("Spread of the log ratio by cause (share of its variance)")
+    print(f"  {'cause':<16} {'signal':>7} {'all':>7} {'spread':>7}")
+    for label, part in parts:
+        line = f"  {label:<16}"
+        for selected in (signal, numpy.ones(len(names), dtype=bool)):
+            whole = numpy.log(ratio[selected])
+            line += f" {numpy.cov(numpy.log(part[selected]), whole)[0, 1] / numpy.var(whole, ddof=1):>7.0%}"
+        print(line + f" {spread(part[signal]):>7.3f}")
+    print(f"  {'whole':<16} {'':>7} {'':>7} {spread(ratio[signal]):>7.3f}")
+    length_part = numpy.log(parts[0][1][signal])
+    left_part = numpy.log(parts[-1][1][signal])
+    print(f"  length against left: correlation {numpy.corrcoef(length_part, left_part)[0, 1]:+.2f}; "
+          f"left against coupling share {numpy.corrcoef(left_part, coupling[signal])[0, 1]:+.2f}; "
+          f"length against track use {numpy.corrcoef(length_part, density[signal])[0, 1]:+.2f}")
+    print(f"  fitted: {weights[0] * 1000:.0f} aF a V1 cut, {weights[-1] * 1000:.0f} aF a pin, track use "
+          f"{slope[0]:+.2f} a unit; global-route M2 over routed M2: "
+          f"{numpy.median((global_lengths[:, 1] - detailed[:, 1]) / pins):.2f} um a pin (median)")
+    for label, features in (("routed lengths", detailed),
+                            ("routed lengths, vias, pins", numpy.hstack([detailed, extra])),
+                            ("as above and track use", numpy.hstack([detailed, extra, detailed * density[:, None]])),
+                            ("global route", global_lengths[:, 1:]),
+                            ("global route and track use", numpy.hstack([global_lengths[:, 1:],
+                                                                         global_lengths[:, 1:] * density[:, None]]))):
+        fitted, _ = fit_relative(features[signal], extraction[signal])
+        print(f"  refitted on {label:<28} spread {spread(numpy.clip(fitted, 0.05, None)):.3f}, "
+              f"{share(fitted, CAP_TOLERANCE):.1%} of signal nets within")
+    print()
+
+    # Clock nets and their rule
+    changed = numpy.array([abs(no_rule[name][0] - estimated[name][0]) > 1e-6 for name in names])
+    print(f"Clock nets over {LONG_NET_UM:.0f} um: {clock.sum()}, {(clock & ruled).sum()} with a rule; "
+          f"estimates that change when the rule is cleared: {(changed & clock).sum()}")
+    for label, selected in (("clock", clock), ("signal", signal)):
+        mix = detailed[selected].sum(axis=0) / detailed[selected].sum()
+        print(f"  {label:<6} global over routed length {numpy.median(length_ratio[selected]):.3f}, "
+              f"coupling share {numpy.median(coupling[selected]):.2f}, track use {numpy.median(density[selected]):.2f}, "
+              f"fF per routed um {numpy.median(per_um[selected]):.3f}, routed on "
+              + " ".join(f"{layer} {value:.0%}" for layer, value in zip(LAYERS, mix) if value >= 0.05))
+    print()
+
+    # Best shares that layer values can reach
+    print("Best share within 10% of per-layer values (offline)")
+    print(f"  {'values':<40} {'all':>7} {'signal':>7} {'clock':>7}")
+    cases = []
+    values = fit_capacitance(global_lengths[signal][:, 1:], extraction[signal])
+    cases.append(("(a) global M2-M7, fitted on signal", global_lengths[:, 1:] @ values))
+    with_pins = numpy.hstack([global_lengths, pins[:, None]])
+    values = fit_capacitance(with_pins[signal], extraction[signal])
+    cases.append(("(b) global M1-M7 and a value a pin", with_pins @ values))
+    values = fit_capacitance(global_lengths[signal][:, 1:], extraction[signal])
+    clock_values = fit_capacitance(global_lengths[clock][:, 1:], extraction[clock])
+    apart = numpy.where(clock, global_lengths[:, 1:] @ clock_values, global_lengths[:, 1:] @ values)
+    cases.append(("(c) as (a), clock nets apart", apart))
+    used = detailed.sum(axis=0) > 0
+    values = fit_capacitance(detailed[signal][:, used], extraction[signal])
+    clock_values = fit_capacitance(detailed[clock][:, used], extraction[clock])
+    cases.append(("(d) routed lengths, clock apart",
+                  numpy.where(clock, detailed[:, used] @ clock_values, detailed[:, used] @ values)))
+    with_cuts = numpy.hstack([detailed[:, used], cuts, pins[:, None]])
+    values = fit_capacitance(with_cuts[signal], extraction[signal])
+    clock_values = fit_capacitance(with_cuts[clock], extraction[clock])
+    cases.append(("(e) as (d), with vias and pins",
+                  numpy.where(clock, with_cuts @ clock_values, with_cuts @ values)))
+    for label, fitted_cap in cases:
+        fitted_ratio = fitted_cap / extraction
+        print(f"  {label:<40} {share(fitted_ratio, CAP_TOLERANCE):>7.1%} "
+              f"{share(fitted_ratio[signal], CAP_TOLERANCE):>7.1%} {share(fitted_ratio[clock], CAP_TOLERANCE):>7.1%}")
+    print()
+
+    # Worst paths with the clock scaled to its extraction
+    retimed = os.path.join(folder, "retimed.txt")
+    paths = {tuple(row[:2]): row for row in (line.split() for line in open(os.path.join(folder, "paths.txt")))}
+    rows = [line.split() for line in open(retimed) if line.strip()]
+    if len(rows) != len(paths):
+        raise ValueError(f"retimed.txt: {len(rows)} paths, {len(paths)} expected")
+    labels = ["estimate", "estimate read back", "clock scaled by net", "clock scaled by median"]
+    print("Worst paths off by more than 5% of the extracted arrival")
+    print(f"  {'estimate':<26} {'paths':>6} {'off':>5} {'worst':>7} {'mean':>7}")
+    columns = [[float(paths[tuple(row[:2])][2]) for row in rows]] + \
+        [[float(value) if value != "none" else numpy.nan for value in column] for column in zip(*[row[2:] for row in rows])]
+    reference = numpy.array([float(paths[tuple(row[:2])][4]) for row in rows])
+    for label, column in zip(labels, columns):
+        error = (numpy.array(column) - reference) / reference
+        print(f"  {label:<26} {len(error):>6} {int(numpy.sum(~(numpy.abs(error) <= DELAY_TOLERANCE))):>5} "
+              f"{numpy.nanmax(numpy.abs(error)):>7.1%} {numpy.nanmean(error):>+7.1%}")
+    print()
+
+
+# ------------------------------------------------------------------------------
+# Scaled clock estimate
+# ------------------------------------------------------------------------------
+
+# Copy of the estimate with each clock net brought to its extraction, by its
+# own ratios or by the median ratios of all clock nets
+def scale(arguments):
+    folder = arguments.estimates
+    nets = read_nets(os.path.join(folder, "nets.txt"))
+    estimated = read_spef(os.path.join(folder, "estimated.spef"))
+    extracted = read_spef(os.path.join(folder, "extracted.spef"))
+    clocks = [name for name, (kind, _, _) in nets.items() if kind == "CLOCK"
+              and name in estimated and name in extracted and estimated[name][0] > 0 and estimated[name][1] > 0]
+    if not clocks:
+        raise ValueError("no clock net with both values")
+    factors = {name: (extracted[name][0] / estimated[name][0], extracted[name][1] / estimated[name][1])
+               for name in clocks}
+    median = (float(numpy.median([value[0] for value in factors.values()])),
+              float(numpy.median([value[1] for value in factors.values()])))
+    for suffix, chosen in (("clock", factors), ("median", {name: median for name in clocks})):
+        names = {}
+        section = None
+        factor = None
+        with open(os.path.join(folder, "estimated.spef")) as source, \
+                open(os.path.join(folder, f"estimated_{suffix}.spef"), "w") as target:
+            for line in source:
+                if line.startswith("*"):
+                    parts = line.split()
+                    if section == "map" and len(parts) == 2 and parts[0][1:].isdigit():
+                        names[parts[0]] = parts[1]
+                        target.write(line)
+                        continue
+                    section = {"*CAP": "cap", "*RES": "res", "*NAME_MAP": "map"}.get(parts[0])
+                    if parts[0] == "*D_NET":
+                        factor = chosen.get(names.get(parts[1], parts[1]))
+                        if factor:
+                            line = f"*D_NET {parts[1]} {float(parts[2]) * factor[0]:.6g}\n"
+                    target.write(line)
+                    continue
+                parts = line.split()
+                if factor and section in ("cap", "res") and parts:
+                    value = float(parts[-1]) * factor[0 if section == "cap" else 1]
+                    line = " ".join(parts[:-1] + [f"{value:.6g}"]) + "\n"
+                target.write(line)
+    print(f"wire rc: {len(clocks)} clock nets scaled, median capacitance factor {median[0]:.3f}, "
+          f"resistance {median[1]:.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -339,12 +749,16 @@ def main():
     check_parser = commands.add_parser("check")
     check_parser.add_argument("--estimates", required=True, help="folder of the estimate and extraction")
     check_parser.add_argument("--paths", type=int, required=True)
+    analyse_parser = commands.add_parser("analyse")
+    analyse_parser.add_argument("--estimates", required=True, help="folder of a split run")
+    analyse_parser.add_argument("--values", required=True, help="layer values of the estimate")
+    analyse_parser.add_argument("--dbu", type=float, default=1000.0, help="database units a micron")
+    scale_parser = commands.add_parser("scale")
+    scale_parser.add_argument("--estimates", required=True, help="folder of a split run")
     arguments = parser.parse_args()
+    commands = {"fit": fit, "check": check, "analyse": analyse, "scale": scale}
     try:
-        if arguments.command == "fit":
-            fit(arguments)
-        else:
-            check(arguments)
+        commands[arguments.command](arguments)
     except (OSError, ValueError, KeyError, ZeroDivisionError) as error:
         sys.exit(f"wire rc: {error}")
 

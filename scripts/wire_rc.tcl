@@ -4,8 +4,9 @@
 # ==============================================================================
 
 # Environment: FLOW_TECH, RC_LAYOUT (routed database), RC_OUT (folder),
-# RC_MODE (fit or check), and for a check RC_VALUES, RC_PATHS and
-# optionally RC_ESTIMATE (placement or global_routing).
+# RC_MODE (fit, check, split or retime), and for a check or a split
+# RC_VALUES, RC_PATHS and optionally RC_ESTIMATE (placement or
+# global_routing).
 source $::env(FLOW_TECH)
 set out $::env(RC_OUT)
 set mode $::env(RC_MODE)
@@ -27,6 +28,42 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layers {M1 M2 M3 M4 M5 M6 M7}
 set vias {V1 V2 V3 V4 V5 V6 V7}
+
+# ------------------------------------------------------------------------------
+# Retime: the worst paths on a changed estimate
+# ------------------------------------------------------------------------------
+
+# Times the paths of a split run again on its estimate read back from SPEF
+# and on the copies that wire_rc.py scale wrote.
+if {$mode eq "retime"} {
+    set worst {}
+    foreach line [split [string trim [read [set channel [open $out/paths.txt]]]] "\n"] {
+        lappend worst [lrange [split $line] 0 1]
+    }
+    close $channel
+    array set arrival {}
+    set spefs {estimated estimated_clock estimated_median}
+    foreach spef $spefs {
+        read_spef $out/$spef.spef
+        foreach item $worst {
+            lassign $item start end
+            set again [find_timing_paths -path_delay max -from [get_pins $start] -to [get_pins $end]]
+            set arrival($spef,$start,$end) [expr {[llength $again] ? [format %.2f [get_property [lindex $again 0] arrival]] : "none"}]
+        }
+    }
+    set channel [open $out/retimed.txt w]
+    foreach item $worst {
+        lassign $item start end
+        set line "$start $end"
+        foreach spef $spefs {
+            append line " $arrival($spef,$start,$end)"
+        }
+        puts $channel $line
+    }
+    close $channel
+    puts "wire rc: [llength $worst] paths timed on the scaled clock"
+    exit 0
+}
 
 # ------------------------------------------------------------------------------
 # Nets
@@ -110,14 +147,11 @@ proc layer_values {selected} {
     }
 }
 
-if {$mode eq "fit"} {
-    extract_parasitics -ext_model_file $::tech(rcx_rules)
-    write_spef $out/extracted.spef
-
-    foreach via $vias {
+proc unit_estimates {out} {
+    foreach via $::vias {
         set_layer_rc -via $via -resistance 0.0
     }
-    foreach layer $layers {
+    foreach layer $::layers {
         layer_values $layer
         estimate_parasitics -global_routing -spef_file $out/layer_$layer.spef
     }
@@ -125,6 +159,13 @@ if {$mode eq "fit"} {
     source $::tech(rc)
     layer_values none
     estimate_parasitics -global_routing -spef_file $out/vias.spef
+}
+
+if {$mode eq "fit"} {
+    extract_parasitics -ext_model_file $::tech(rcx_rules)
+    write_spef $out/extracted.spef
+
+    unit_estimates $out
 
     set_wire_rc -signal -resistance 1.0 -capacitance 1.0
     set_wire_rc -clock -resistance 1.0 -capacitance 1.0
@@ -134,10 +175,89 @@ if {$mode eq "fit"} {
 }
 
 # ------------------------------------------------------------------------------
+# Split: unit estimates and geometry for the analysis
+# ------------------------------------------------------------------------------
+
+if {$mode eq "split"} {
+    unit_estimates $out
+
+    # Die, fence regions and macros
+    set channel [open $out/boxes.txt w]
+    set die [$block getDieArea]
+    puts $channel "die die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            puts $channel "region [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            puts $channel "macro [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+    close $channel
+
+    # Rule, pins and vias of every net, and its wire shapes by net index
+    set info [open $out/netinfo.txt w]
+    set shapes [open $out/shapes.txt w]
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set rule [$net getNonDefaultRule]
+        set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        array unset cuts
+        foreach via $vias {
+            set cuts($via) 0
+        }
+        $iterator begin [$net getWire]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set bottom [lsearch $layers [[$via getBottomLayer] getName]]
+                if {$bottom >= 0} {
+                    incr cuts([lindex $vias $bottom])
+                }
+                continue
+            }
+            set layer [lsearch $layers [[$shape getTechLayer] getName]]
+            if {$layer >= 0} {
+                puts $shapes "$index $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            }
+        }
+        set line "[$net getName] $rule_name $pins"
+        foreach via $vias {
+            append line " $cuts($via)"
+        }
+        puts $info $line
+        incr index
+    }
+    close $info
+    close $shapes
+
+    # Widths and spacings of the rules, in um
+    set channel [open $out/rules.txt w]
+    foreach rule [concat [[ord::get_db_tech] getNonDefaultRules] [$block getNonDefaultRules]] {
+        foreach layer_rule [$rule getLayerRules] {
+            puts $channel [format "%s %s %.3f %.3f" [$rule getName] [[$layer_rule getLayer] getName] \
+                [expr {[$layer_rule getWidth] / double($dbu)}] [expr {[$layer_rule getSpacing] / double($dbu)}]]
+        }
+    }
+    close $channel
+    puts "wire rc: geometry written"
+}
+
+# ------------------------------------------------------------------------------
 # Check: estimate and extraction of the worst paths
 # ------------------------------------------------------------------------------
 
-if {$mode ne "check"} {
+if {$mode ni {check split}} {
     error "wire rc: unknown mode $mode"
 }
 
@@ -176,3 +296,21 @@ foreach item $worst {
 }
 close $channel
 puts "wire rc: [llength $worst] paths timed twice"
+
+# ------------------------------------------------------------------------------
+# Split: clock nets with and without their rule
+# ------------------------------------------------------------------------------
+
+if {$mode eq "split"} {
+    source $::env(RC_VALUES)
+    estimate_parasitics -$estimate -spef_file $out/estimated_rule.spef
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    estimate_parasitics -$estimate -spef_file $out/estimated_no_rule.spef
+    puts "wire rc: $cleared nets estimated again without their rule"
+}
