@@ -50,6 +50,7 @@ write_netlist $out/$top.v
 write_register_record -flat $out/registers.tsv
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
+report_cell_usage > $out/modules.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 > $out/timing.rpt
 report_wns > $out/wns.rpt
