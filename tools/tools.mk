@@ -27,6 +27,15 @@ $(NETLIST): $(FLOW_DIR)/synth.sum
 	    > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
 	@grep -h "FLOW-040" $(FLOW_DIR)/synth/synth.log
 
+# The same sources with every unit kept as a module, for the unit table only
+INPUTS_synth_units := $(TECH) tools/synth_units.tcl $(FUNC_SDC) $(RTL_FILES)
+
+$(FLOW_DIR)/synth_units/modules.rpt: $(FLOW_DIR)/synth_units.sum
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth_units.tcl $(TECH) $(@D) $(TOP) $(FUNC_SDC) $(RTL_FILES) \
+	    > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(@D)/synth.log
+
 # ==============================================================================
 # Equivalence
 # ==============================================================================
