@@ -134,6 +134,18 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 .PHONY: picture
 
 # ==============================================================================
+# Document tables
+# ==============================================================================
+
+# Cells, registers and area by unit, for the plan
+unit-table: $(NETLIST) $(FLOW_DIR)/synth_units/modules.rpt
+	python3 scripts/unit_table.py --flat $(FLOW_DIR)/synth/modules.rpt \
+	    --units $(FLOW_DIR)/synth_units/modules.rpt --netlist $(FLOW_DIR)/synth_units/$(TOP).v \
+	    --registers $(FLOW_DIR)/synth/registers.tsv --output doc/plan_units.rst
+
+.PHONY: unit-table
+
+# ==============================================================================
 # Own checks
 # ==============================================================================
 
