@@ -138,7 +138,9 @@ The cases of the second review are given in the table below.
      - medium
      - Not fixed. Keeping every class's times in registers would add about
        16,000 flip-flops and 450 comparators. The plan states the rule and
-       its worst case, and the model follows it.
+       its worst case, and the model follows it. The interface document,
+       section 5.4, gives the resulting real-time service bound, which also
+       covers summaries that are flagged again during the wait.
      - ``eligibility`` (prints the wait)
    * - R2-3
      - A class with a fast real-time and a slow link-sharing curve runs its

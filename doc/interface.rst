@@ -316,6 +316,85 @@ cell, and every output as loaded with 4 fF. The pass-through bus has a fixed
 latency of two ``clk_fabric`` cycles: ``fab_out_data`` shows on the second
 rising edge the value that ``fab_in_data`` had at the first.
 
+5.4 Real-time service bound
+---------------------------
+
+The real-time service of a class can start later than an exact
+least-deadline scheduler would start it. This is a known functional
+limitation of the slice (design review, R2-2). It was accepted because
+keeping every class's times in registers would add about 16,000 flip-flops.
+
+Each aggregate's summary records one class that is not yet eligible, the one
+with the least eligible time, and promotes it in time (plan, section 9.3).
+Any further class of the aggregate that becomes eligible is hidden until the
+summary is rebuilt from the memories. The rebuild comes from a refresh, from
+any event, decision or table command on the aggregate, or from the sweep. A
+refresh is requested when a summary promotes while classes are pending.
+Refreshes are served lowest-numbered aggregate first, in three intervals of
+four, because the fourth carries the sweep, and each write to ``TIME``,
+``LEAF_CMD`` or ``AGG_CMD`` takes the place of one refresh. A rebuilt
+summary is searched in the interval after the rebuild.
+
+The delay in acting on a class's eligibility is given in the table below,
+counted from the interval whose search an exact scheduler would give the
+class to. The figures are for 48 aggregates and ``clk_core`` at 900 MHz,
+with one time unit being 1/16 cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Intervals
+     - Cycles
+     - Time
+     - Time units
+   * - The class is its summary's next entry
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Hidden, with the refresh slot free
+     - 1
+     - 8
+     - 8.9 ns
+     - 128
+   * - Hidden, with every summary flagged in one interval and none flagged
+       again during the wait
+     - 64
+     - 512
+     - 569 ns
+     - 8,192
+   * - Hidden, under any traffic
+     - 191
+     - 1,528
+     - 1.70 us
+     - 24,448
+
+The third row is ``ceil(4 * NUM_AGGREGATES / 3)`` intervals, the case of the
+design review: the last of the flagged aggregates waits for a refresh of every
+other one. A refreshed summary can be flagged again when its new next entry
+promotes while classes are still pending, and it is then served ahead of the
+higher-numbered aggregates once more, so under sustained real-time load the
+refresh alone does not bound the wait. The sweep rebuilds every summary once
+in ``4 * NUM_AGGREGATES`` intervals whatever the traffic, which gives the last
+row, ``4 * NUM_AGGREGATES - 1`` intervals. Each write to ``TIME``,
+``LEAF_CMD`` or ``AGG_CMD`` during the wait delays the third row by one
+refresh slot and leaves the last unchanged.
+
+In HFSC, the real-time criterion meets every class's real-time service curve
+when the real-time curves together stay within the link rate, and each packet
+is late against its deadline by at most the link time of one packet already
+being sent. A delay of eligibility leaves the order of the deadlines
+unchanged, so in the slice the same bound holds with every deadline moved
+later by the delay. The guarantee that the slice gives is therefore each
+class's real-time service curve shifted later by 8,192 time units (569 ns, or
+7.1 kB of link time at 100 Gb/s) after one burst of promotions, and by 24,448
+time units (1.70 us, or 21.2 kB) for any traffic. A queue manager that sizes
+its buffers or latency budgets from the real-time curves must add this shift.
+The shift is derived from the rules and the RTL and was not measured. The
+``eligibility`` run of the testbench, which flags all 48 summaries in one
+interval, prints a longest refresh wait of 55 intervals
+(``refresh_wait_intervals``, sign-off bench of run 11).
 6. Resets
 =========
 

@@ -567,7 +567,13 @@ aggregates promote in one interval, the last of them waits for every refresh
 ahead of it. Three intervals in four offer a refresh, so with no
 configuration pending a hidden eligible class is found within
 ``ceil(4 * NUM_AGGREGATES / 3)`` intervals (64 at 48 aggregates), sooner when
-another operation rebuilds its aggregate. The model follows the same rule.
+another operation rebuilds its aggregate. That figure holds while no summary
+is flagged a second time during the wait. A refreshed summary whose new next
+entry promotes while classes are still pending is flagged again, and it is
+then served ahead of every higher-numbered aggregate once more. For any
+traffic the bound is the sweep, which rebuilds every summary once in
+``4 * NUM_AGGREGATES`` intervals. The model follows the same rule. The
+interface document, section 5.4, gives the resulting service bound.
 
 9.4 Decision update
 -------------------
@@ -781,10 +787,11 @@ reaches 20 in its step that checks results over other commands, and reached
 keep an eye on the count that the bench prints.
 
 The sign-off mutation run draws 30 faults over the whole RTL and 20 in its
-control logic. Two of them are not caught by the testbench, and neither can
-change an output, as the table below explains. Both were judged by reading
-the RTL. The mutation tool's own proof did not finish on a design of this
-size.
+control logic, and the testbench catches 29 of the 30 and 19 of the 20 (run
+13). The two survivors are given in the table below with the reason why
+neither can change an output. That reason is a reading of the RTL and is not
+proven, because the equivalence proof of the mutation run did not finish on
+a design of this size.
 
 .. list-table::
    :header-rows: 1
