@@ -143,7 +143,14 @@ unit-table: $(NETLIST) $(FLOW_DIR)/synth_units/modules.rpt
 	    --units $(FLOW_DIR)/synth_units/modules.rpt --netlist $(FLOW_DIR)/synth_units/$(TOP).v \
 	    --registers $(FLOW_DIR)/synth/registers.tsv --output doc/plan_units.rst
 
-.PHONY: unit-table
+# Outline, pins and supply straps of a final DEF, for the integration notes
+PIN_DEF ?= $(FLOW_DIR)/6_final.def
+
+pin-table: $(PIN_DEF)
+	python3 scripts/pin_table.py --def $(PIN_DEF) --source $(notdir $(PIN_DEF)) \
+	    --output doc/integration_pins.rst
+
+.PHONY: unit-table pin-table
 
 # ==============================================================================
 # Own checks
