@@ -105,7 +105,12 @@ def read_def(path):
     pins = [read_pin(statement) for statement in statements]
     if len(pins) != declared:
         raise ValueError(f"{declared} pins declared, {len(pins)} read")
-    return int(units.group(1)), tuple(int(value) for value in die.groups()), rows, pins
+    outline = tuple(int(value) for value in die.groups())
+    for pin in pins:
+        for _, x1, y1, x2, y2 in pin.shapes:
+            if x1 < outline[0] or y1 < outline[1] or x2 > outline[2] or y2 > outline[3]:
+                raise ValueError(f"{pin.name}: shape outside the outline")
+    return int(units.group(1)), outline, rows, pins
 
 
 # ------------------------------------------------------------------------------
