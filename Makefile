@@ -135,6 +135,25 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 .PHONY: picture
 
 # ==============================================================================
+# Document tables
+# ==============================================================================
+
+# Cells, registers and area by unit, for the plan
+unit-table: $(NETLIST) $(FLOW_DIR)/synth_units/modules.rpt
+	python3 scripts/unit_table.py --flat $(FLOW_DIR)/synth/modules.rpt \
+	    --units $(FLOW_DIR)/synth_units/modules.rpt --netlist $(FLOW_DIR)/synth_units/$(TOP).v \
+	    --registers $(FLOW_DIR)/synth/registers.tsv --output doc/plan_units.rst
+
+# Outline, pins and supply straps of a final DEF, for the integration notes
+PIN_DEF ?= $(FLOW_DIR)/6_final.def
+
+pin-table: $(PIN_DEF)
+	python3 scripts/pin_table.py --def $(PIN_DEF) --source $(notdir $(PIN_DEF)) \
+	    --output doc/integration_pins.rst
+
+.PHONY: unit-table pin-table
+
+# ==============================================================================
 # Own checks
 # ==============================================================================
 
