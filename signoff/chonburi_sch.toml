@@ -150,6 +150,19 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# make views-commit copies the abstract and the timing models from the build
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/flow/views/*.lib"
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
