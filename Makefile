@@ -124,12 +124,19 @@ finish: $(FLOW_DIR)/6_final.gds
 # Pictures
 # ==============================================================================
 
+# Floorplan over the routing of a saved stage, without the power mesh
 PICTURE_STAGE ?= 4_place
+PICTURE_DEF   ?= $(FLOW_DIR)/$(PICTURE_STAGE).def
+PICTURE_PNG   ?= $(FLOW_DIR)/$(PICTURE_STAGE).png
+PICTURE_WIDTH ?= 1600
 
-picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def \
-	    PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE).png PICTURE_RESOLUTION=0.25 \
-	    openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+picture: $(PICTURE_DEF)
+	@mkdir -p $(FLOW_DIR) $(dir $(PICTURE_PNG))
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(PICTURE_DEF) \
+	    -rd png=$(PICTURE_PNG) -rd width=$(PICTURE_WIDTH) \
+	    -rd lefs="$$(echo 'source $(TECH); puts [concat $$::tech(lef_tech) $$::tech(lef_cells) $$::tech(lef_macros)]' | tclsh)" \
+	    > $(FLOW_DIR)/picture.log 2>&1 || (grep -v "^Warning" $(FLOW_DIR)/picture.log | tail -20; exit 1)
+	@grep -h "^picture: wrote" $(FLOW_DIR)/picture.log
 
 .PHONY: picture
 
