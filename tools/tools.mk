@@ -13,6 +13,9 @@ SIM     := poppy
 EQUIV   := eqcheck
 THREADS ?= 8
 
+# Wire estimates of the layout stages
+export FLOW_ESTIMATE := tools/estimate.tcl
+
 # A layout stage script, with its log as the first word
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log
 
