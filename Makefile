@@ -34,7 +34,7 @@ include flow/signoff.mk
 # stage's .sum file lists their checksums and is rewritten only when they
 # differ, so its time stamp follows the content and not the file dates.
 BLOCK        := flow/$(TOP)
-LAYOUT_LIB   := flow/lib/common.tcl $(BLOCK)/setup.tcl $(wildcard $(BLOCK)/layer_rc.tcl)
+LAYOUT_LIB   := flow/lib/common.tcl $(BLOCK)/setup.tcl $(wildcard $(BLOCK)/layer_rc.tcl) $(FLOW_ESTIMATE)
 INPUTS_tech      := flow/tech/setup.tcl
 INPUTS_synth     := $(TECH) tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 INPUTS_floorplan := $(NETLIST) $(LAYOUT_LIB) $(BLOCK)/floorplan.tcl flow/lib/scan_swap.tcl $(BLOCK)/settings/floorplan.tcl $(FUNC_SDC)

@@ -147,6 +147,9 @@ if {[info exists ::env(RC_ESTIMATE)]} {
     set estimate $::env(RC_ESTIMATE)
 }
 source $::env(RC_VALUES)
+if {[info exists ::env(FLOW_ESTIMATE)]} {
+    source $::env(FLOW_ESTIMATE)
+}
 estimate_parasitics -$estimate -spef_file $out/estimated.spef
 
 set paths [find_timing_paths -path_delay max -group_path_count $::env(RC_PATHS) \

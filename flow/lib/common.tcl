@@ -44,6 +44,9 @@ proc read_constraints {} {
     } else {
         set_wire_rc -clock -layer M5
     }
+    if {[info exists ::env(FLOW_ESTIMATE)]} {
+        source $::env(FLOW_ESTIMATE)
+    }
 }
 
 proc load_stage {name} {
