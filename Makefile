@@ -10,6 +10,9 @@ SHIFT_SDC := constraints/shift.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 TECH      := $(FLOW_DIR)/tech/platform.tcl
+KIT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ESTIMATE_RULES := $(FLOW_DIR)/tech/estimate.rules
+ESTIMATE_SCALE := flow/$(TOP)/estimate_scale.tcl
 NETLIST   := $(FLOW_DIR)/synth/$(TOP).v
 
 # The layout scripts find their inputs through these
@@ -19,6 +22,7 @@ export FLOW_SDC     = $(FUNC_SDC)
 export FLOW_TECH    = $(TECH)
 export FLOW_NETLIST = $(NETLIST)
 export FLOW_THREADS = $(THREADS)
+export FLOW_ESTIMATE_RULES = $(ESTIMATE_RULES)
 
 all: place
 
@@ -34,7 +38,7 @@ include flow/signoff.mk
 # stage's .sum file lists their checksums and is rewritten only when they
 # differ, so its time stamp follows the content and not the file dates.
 BLOCK        := flow/$(TOP)
-LAYOUT_LIB   := flow/lib/common.tcl $(BLOCK)/setup.tcl $(wildcard $(BLOCK)/layer_rc.tcl) $(FLOW_ESTIMATE)
+LAYOUT_LIB   := flow/lib/common.tcl $(BLOCK)/setup.tcl $(wildcard $(BLOCK)/layer_rc.tcl) $(FLOW_ESTIMATE) $(ESTIMATE_RULES)
 INPUTS_tech      := flow/tech/setup.tcl
 INPUTS_synth     := $(TECH) tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 INPUTS_floorplan := $(NETLIST) $(LAYOUT_LIB) $(BLOCK)/floorplan.tcl flow/lib/scan_swap.tcl $(BLOCK)/settings/floorplan.tcl $(FUNC_SDC)
@@ -58,6 +62,10 @@ FORCE:
 
 $(TECH): $(FLOW_DIR)/tech.sum
 	tclsh flow/tech/setup.tcl $(FLOW_DIR)/tech
+
+# Extraction rules with the block's factors, for the forecast estimates
+$(ESTIMATE_RULES): $(TECH) $(ESTIMATE_SCALE) scripts/wire_rc.py
+	python3 scripts/wire_rc.py rules --kit $(KIT_RULES) --scale $(ESTIMATE_SCALE) --output $@
 
 # ==============================================================================
 # Layout stages
@@ -278,14 +286,19 @@ layer-rc: $(TECH)
 	test -f $(RC_FIT_LAYOUT)
 	@rm -rf $(CHECK_DIR)/rc_fit
 	@mkdir -p $(CHECK_DIR)/rc_fit
+	python3 scripts/wire_rc.py rules --kit $(KIT_RULES) --output $(CHECK_DIR)/rc_fit/rules_base.rules
+	for layer in M2 M3 M4 M5 M6 M7; do \
+	    python3 scripts/wire_rc.py rules --kit $(KIT_RULES) --double $$layer \
+	        --output $(CHECK_DIR)/rc_fit/rules_$$layer.rules || exit 1; \
+	done
 	RC_LAYOUT=$(RC_FIT_LAYOUT) RC_OUT=$(CHECK_DIR)/rc_fit RC_MODE=fit \
 	    $(PNR_RUN) $(CHECK_DIR)/rc_fit/estimates.log scripts/wire_rc.tcl > /dev/null \
 	    || (tail -5 $(CHECK_DIR)/rc_fit/estimates.log; exit 1)
 	python3 scripts/wire_rc.py fit --estimates $(CHECK_DIR)/rc_fit --kit $(RC_KIT) \
-	    --layout $(notdir $(RC_FIT_LAYOUT)) --output $(BLOCK)/layer_rc.tcl
+	    --layout $(notdir $(RC_FIT_LAYOUT)) --output $(BLOCK)/layer_rc.tcl --scale-output $(ESTIMATE_SCALE)
 
 # Estimates of the final layout against its extraction
-check-rc: $(TECH)
+check-rc: $(TECH) $(ESTIMATE_RULES)
 	test -f $(RC_LAYOUT)
 	@rm -rf $(RC_DIR)
 	@mkdir -p $(RC_DIR)
@@ -294,10 +307,13 @@ check-rc: $(TECH)
 	    || (tail -5 $(RC_DIR)/estimates.log; exit 1)
 	python3 scripts/wire_rc.py check --estimates $(RC_DIR) --paths $(RC_PATHS)
 
-# Layer values with twice the capacitance, which the check must refuse
-check-rc-bad:
+# Layer values and forecast factors with twice the capacitance, which the
+# check must refuse
+check-rc-bad: $(TECH)
+	python3 scripts/wire_rc.py rules --kit $(KIT_RULES) --scale tests/cases/estimate_scale_double.tcl \
+	    --output $(CHECK_DIR)/rc_bad.rules
 	! $(MAKE) --no-print-directory check-rc RC_LAYOUT=$(RC_FIT_LAYOUT) RC_VALUES=tests/cases/layer_rc_double.tcl \
-	    RC_DIR=$(CHECK_DIR)/rc_bad > $(CHECK_DIR)/rc_bad.log 2>&1
+	    FLOW_ESTIMATE_RULES=$(CHECK_DIR)/rc_bad.rules RC_DIR=$(CHECK_DIR)/rc_bad > $(CHECK_DIR)/rc_bad.log 2>&1
 	grep "FAIL capacitance within 10% on [0-9]\.[0-9]% " $(CHECK_DIR)/rc_bad.log
 
 # Spread of the estimate over the extraction, by net class and by cause,

@@ -6,7 +6,8 @@
 # Environment: FLOW_TECH, RC_LAYOUT (routed database), RC_OUT (folder),
 # RC_MODE (fit, check, split or retime), and for a check or a split
 # RC_VALUES, RC_PATHS and optionally RC_ESTIMATE (placement or
-# global_routing).
+# global_routing). FLOW_ESTIMATE, where set, names the hook that turns the
+# estimates into forecasts from the rules file FLOW_ESTIMATE_RULES.
 source $::env(FLOW_TECH)
 set out $::env(RC_OUT)
 set mode $::env(RC_MODE)
@@ -170,6 +171,18 @@ if {$mode eq "fit"} {
     set_wire_rc -signal -resistance 1.0 -capacitance 1.0
     set_wire_rc -clock -resistance 1.0 -capacitance 1.0
     estimate_parasitics -placement -spef_file $out/placement.spef
+
+    # Forecasts from the rules with each layer's capacitance doubled in turn,
+    # which give each net's share on that layer. They come last, because
+    # layer values would end a forecast.
+    if {[info exists ::env(FLOW_ESTIMATE)]} {
+        foreach rules [lsort [glob $out/rules_*.rules]] {
+            set ::env(FLOW_ESTIMATE_RULES) $rules
+            source $::env(FLOW_ESTIMATE)
+            estimate_parasitics -global_routing \
+                -spef_file $out/forecast_[string range [file rootname [file tail $rules]] 6 end].spef
+        }
+    }
     puts "wire rc: unit estimates written"
     exit 0
 }
