@@ -193,6 +193,36 @@ record of the run describes.
      - 0
      - 22541
      - `r12_signoff.rst <r12_signoff.rst>`_
+   * - 14
+     - 0e6a5ac
+     - GDS
+     - +28.8
+     - 0
+     - +11.3
+     - 49
+     - 0
+     - 22445
+     - `r14_wire_rc.rst <r14_wire_rc.rst>`_
+   * - 15
+     - a11a26a
+     - GDS
+     - +16.8
+     - 0
+     - +13.3
+     - 38
+     - 0
+     - 22455
+     - `r14_wire_rc.rst <r14_wire_rc.rst>`_
+   * - 16
+     - 465a0e4
+     - GDS
+     - +16.0
+     - 0
+     - +12.5
+     - 41
+     - 0
+     - 22374
+     - `r14_wire_rc.rst <r14_wire_rc.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
