@@ -19,6 +19,7 @@ signoff:
 	            "$(MAKE) --no-print-directory check-scan" \
 	            "$(MAKE) --no-print-directory check-xreset" \
 	            "$(MAKE) --no-print-directory check-rc" \
+	            "$(MAKE) --no-print-directory check-views" \
 	            "$(MAKE) --no-print-directory check-margins MARGIN_FINAL=$(SIGNOFF_OUT)/report.json"; do \
 	    echo "signoff: $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
