@@ -190,6 +190,10 @@ three clocks at the slow corner.
      - As ``6_route``.
      - +16.0 ps
 
+The sign-off setup slack of the release run (run 17, the same layout) was
++33.9 ps, which clears every stage's floor: the highest floor is that of
+``5_cts``, 22.4 - 10 = 12.4 ps (``make check-margins``, pass over 5 stages).
+
 A new block derives its margins again with ``make check-rc
 RC_ESTIMATE=placement`` and ``make check-rc``, which time the worst paths on
 each estimate and on extraction, since the margins move with its estimates.

@@ -223,6 +223,16 @@ record of the run describes.
      - 0
      - 22374
      - `r14_wire_rc.rst <r14_wire_rc.rst>`_
+   * - 17
+     - 67db5f3
+     - GDS
+     - +16.0
+     - 0
+     - +12.5
+     - 41
+     - 0
+     - 22374
+     - `r17_release.rst <r17_release.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the

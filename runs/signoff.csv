@@ -1,16 +1,16 @@
 name,figure,value
 chonburi_sch,bench_decision_interval_cycles,8
 chonburi_sch,bench_event_latency_cycles,20
-chonburi_sch,cell_area_um2,12103
+chonburi_sch,cell_area_um2,11935.6
 chonburi_sch,core_area_um2,39576.7
 chonburi_sch,die_area_um2,41497.7
 chonburi_sch,excepted_endpoints,1232
 chonburi_sch,exceptions,18
-chonburi_sch,hold_slack_ns,0.012508
+chonburi_sch,hold_slack_ns,0.01171
 chonburi_sch,max_delays_ns,8.111
 chonburi_sch,period_ns,1.111
-chonburi_sch,power_mw,62.6874
-chonburi_sch,setup_slack_ns,0.040499
+chonburi_sch,power_mw,62.2818
+chonburi_sch,setup_slack_ns,0.033908
 chonburi_sch,synth_cells,65618
 chonburi_sch,timed_endpoints,65108
-chonburi_sch,wire_length_um,892716
+chonburi_sch,wire_length_um,874894
