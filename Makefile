@@ -451,3 +451,9 @@ check-margins-bad:
 	grep -q "6_route .* FAIL" $(CHECK_DIR)/margins_bad.log
 
 .PHONY: check-margins check-margins-bad
+
+# ==============================================================================
+# Refresh order ECO
+# ==============================================================================
+
+include flow/eco1.mk
