@@ -23,12 +23,13 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS) -log
 # Synthesis
 # ==============================================================================
 
-# The netlist, its reports and the stages that guide the equivalence check
+# The netlist, its reports and the stages that guide the equivalence check,
+# in a folder of its own. Words: folder, sources.
+synth_run = mkdir -p $(1) && $(SYNTH) tools/synth.tcl $(TECH) $(1) $(TOP) $(FUNC_SDC) $(2) \
+    > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1); grep -h "FLOW-040" $(1)/synth.log
+
 $(NETLIST): $(FLOW_DIR)/synth.sum
-	@mkdir -p $(FLOW_DIR)/synth
-	$(SYNTH) tools/synth.tcl $(TECH) $(FLOW_DIR)/synth $(TOP) $(FUNC_SDC) $(RTL_FILES) \
-	    > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; exit 1)
-	@grep -h "FLOW-040" $(FLOW_DIR)/synth/synth.log
+	@$(call synth_run,$(FLOW_DIR)/synth,$(RTL_FILES))
 
 # The same sources with every unit kept as a module, for the unit table only
 INPUTS_synth_units := $(TECH) tools/synth_units.tcl $(FUNC_SDC) $(RTL_FILES)
