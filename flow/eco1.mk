@@ -32,3 +32,20 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/eco1_src.sum
 eco1-src: $(ECO1_SRC)/applied
 
 .PHONY: eco1-src
+
+# ==============================================================================
+# Synthesis of the patched sources
+# ==============================================================================
+
+ECO1_FLOW    := $(ECO1_DIR)/flow
+ECO1_RTL      = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_NETLIST := $(ECO1_FLOW)/synth/$(TOP).v
+
+INPUTS_eco1_synth := $(TECH) tools/synth.tcl $(FUNC_SDC) $(ECO1_SRC)/applied $(ECO1_PATCHES)
+
+$(ECO1_NETLIST): $(ECO1_DIR)/eco1_synth.sum
+	@$(call synth_run,$(ECO1_FLOW)/synth,$(ECO1_RTL))
+
+eco1-synth: $(ECO1_NETLIST)
+
+.PHONY: eco1-synth
