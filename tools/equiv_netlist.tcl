@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # The scan outputs have no counterpart in the RTL, so the checker gets a
-# copy of the placed netlist without them, and without taps.
+# copy of the netlist without them, and without taps and fill.
 source $::env(FLOW_TECH)
 read_lef $::tech(lef_tech)
 foreach lef [concat $::tech(lef_cells) $::tech(lef_macros)] {
@@ -13,7 +13,7 @@ foreach lef [concat $::tech(lef_cells) $::tech(lef_macros)] {
 foreach lib [concat $::tech(lib_slow) $::tech(lib_macros)] {
     read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/4_place.odb
+read_db $::env(EQUIV_DB)
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -22,4 +22,10 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog -remove_cells [list $::tech(tap_cell)] $::env(EQUIV_NETLIST)
+set physical [list $::tech(tap_cell)]
+foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
+    if {[$master getType] eq "CORE_SPACER"} {
+        lappend physical [$master getName]
+    }
+}
+write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)

@@ -45,21 +45,21 @@ $(FLOW_DIR)/synth_units/modules.rpt: $(FLOW_DIR)/synth_units.sum
 # ==============================================================================
 
 # The checker refuses linked paths and inputs in its own folder, so it runs
-# in the real build folder with its inputs one folder below.
-EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
+# in the real build folder with its inputs one folder below. Words: folder,
+# database, RTL sources, synthesis stages.
 REF_LIBS = $(shell echo 'source $(TECH); puts [concat $$::tech(lib_slow) $$::tech(lib_macros)]' | tclsh)
 
+equiv_run = rm -rf $(1) && mkdir -p $(1)/in && cp -r $(4) $(1)/in/stages && \
+    { $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(REF_LIBS)) --remove-port scan_out -o $(1)/in/ref.v $(3) \
+        > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }; } && \
+    FLOW_DIR=$(FLOW_DIR) FLOW_TECH=$(TECH) EQUIV_DB=$(2) EQUIV_NETLIST=$(1)/in/net.v \
+        $(PNR_RUN) $(1)/netlist.log tools/equiv_netlist.tcl > /dev/null && \
+    sh tools/equiv_job.sh $(TECH) $(TOP) > $(1)/job.yaml && \
+    cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+    status=$$?; tail -5 $(1)/equiv.log; exit $$status
+
 equiv: $(FLOW_DIR)/4_place.odb $(NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(REF_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
-	    > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
-	FLOW_DIR=$(FLOW_DIR) FLOW_TECH=$(TECH) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
-	    $(PNR_RUN) $(EQUIV_DIR)/netlist.log tools/equiv_netlist.tcl > /dev/null
-	sh tools/equiv_job.sh $(TECH) $(TOP) > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
-	    status=$$?; tail -5 equiv.log; exit $$status
+	$(call equiv_run,$(realpath $(FLOW_DIR))/equiv,$(FLOW_DIR)/4_place.odb,$(RTL_FILES),$(FLOW_DIR)/synth/stages)
 
 .PHONY: equiv
 
