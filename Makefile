@@ -117,7 +117,11 @@ VIEW_SHARED  := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib
 view_tech     = $(shell echo 'source $(TECH); puts $$::tech($(1))' | tclsh)
 view_cover    = $(shell echo 'source $(BLOCK)/settings/views.tcl; puts $$::settings(view_cover)' | tclsh)
 
-views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+# The ECO builds its final layout by rules of its own and leaves the
+# inputs empty.
+VIEW_INPUTS ?= $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+
+views: $(VIEW_INPUTS)
 	@rm -rf $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	    FLOW_STAGE=views VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/views_$$corner.log flow/lib/views.tcl > /dev/null \
@@ -142,11 +146,15 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 # The abstract and the timing models are committed under views/, with the
 # port timing table of the integration notes, so that the top can read them
 # without the flow. A new final layout is carried over by this one target.
+VIEW_COMMITTED ?= views
+VIEW_CONFIG    ?= signoff/$(TOP).toml
+VIEW_TABLE     ?= doc/integration_timing.rst
+
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEW_DIR)/,$(VIEW_SHARED)) views/
+	@mkdir -p $(VIEW_COMMITTED)
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_SHARED)) $(VIEW_COMMITTED)/
 	python3 scripts/views_budget.py --views $(VIEW_DIR) --top $(TOP) --sdc $(FUNC_SDC) \
-	    --config signoff/$(TOP).toml --rst doc/integration_timing.rst
+	    --config $(VIEW_CONFIG) --rst $(VIEW_TABLE)
 	$(MAKE) --no-print-directory check-views
 
 .PHONY: views views-commit
@@ -234,7 +242,7 @@ figures: $(FLOW_DIR)/4_place.odb
 VIEW_CHECKED ?= $(VIEW_DIR)
 VIEW_BAD     := $(FLOW_DIR)/views_bad
 view_budget   = python3 scripts/views_budget.py --views $(1) --clocks $(VIEW_DIR) --top $(TOP) \
-    --sdc $(FUNC_SDC) --config signoff/$(TOP).toml
+    --sdc $(FUNC_SDC) --config $(VIEW_CONFIG)
 
 check-views:
 	python3 scripts/views_pins.py --lef $(VIEW_CHECKED)/$(TOP).lef --def $(FLOW_DIR)/6_final.def \
@@ -457,3 +465,9 @@ check-margins-bad:
 # ==============================================================================
 
 include flow/eco1.mk
+
+# ==============================================================================
+# Own checks of the ECO
+# ==============================================================================
+
+include flow/eco1_checks.mk

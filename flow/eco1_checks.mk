@@ -1,0 +1,96 @@
+# ==============================================================================
+# eco1_checks.mk
+# Equivalence and own checks on the ECO database
+# ==============================================================================
+
+ECO1_FINAL   := $(ECO1_FLOW)/6_final
+ECO1_CHECKS  := $(CHECK_DIR)/eco1
+ECO1_CONFIG  := signoff/$(ECO1).toml
+ECO1_VIEWS   := $(ECO1_FLOW)/views
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# The ECO's final netlist against the patched RTL
+eco1-equiv: $(ECO1_FINAL).odb $(ECO1_NETLIST)
+	$(call equiv_run,$(realpath $(ECO1_FLOW))/equiv,$(ECO1_FINAL).odb,$(ECO1_RTL),$(ECO1_FLOW)/synth/stages)
+
+.PHONY: eco1-equiv
+
+# ==============================================================================
+# Own checks
+# ==============================================================================
+
+eco1-check-floorplan:
+	test -f $(ECO1_FINAL).def
+	python3 scripts/floorplan_check.py --netlist $(ECO1_NETLIST) --placed $(ECO1_FINAL).def --lef $(LEFS)
+
+eco1-figures:
+	test -f $(ECO1_FINAL).def
+	python3 scripts/layout_figures.py --def $(ECO1_FINAL).def --lef $(LEFS) --max-slvt 32
+
+eco1-check-scan:
+	test -f $(ECO1_FINAL).v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO1_FINAL).v \
+	    SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt SCAN_DIR=$(ECO1_CHECKS)/scan
+
+eco1-check-xreset:
+	test -f $(ECO1_FINAL).v
+	$(MAKE) --no-print-directory check-xreset XRESET_NETLIST=$(ECO1_FINAL).v XRESET_DIR=$(ECO1_CHECKS)/xreset
+
+eco1-check-rc:
+	$(MAKE) --no-print-directory check-rc RC_LAYOUT=$(ECO1_FINAL).odb RC_DIR=$(ECO1_CHECKS)/rc
+
+# The ECO's sign-off slack against the last stage of 1.0 and its margin
+ECO1_SIGNOFF_OUT ?= build/signoff/$(ECO1)
+
+eco1-check-margins:
+	python3 scripts/stage_margins.py --margins flow/$(ECO1)/margins.tcl --reports $(FLOW_DIR)/reports \
+	    --final $(ECO1_SIGNOFF_OUT)/report.json
+
+.PHONY: eco1-check-floorplan eco1-figures eco1-check-scan eco1-check-xreset eco1-check-rc eco1-check-margins
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+# The views of release 1.1 come from the ECO's final layout by the same
+# rules, and its abstract and models are committed beside those of 1.0.
+ECO1_VIEW_VARS = FLOW_DIR=$(ECO1_FLOW) VIEW_INPUTS= VIEW_COMMITTED=views/$(ECO1) \
+    VIEW_CONFIG=$(ECO1_CONFIG) VIEW_TABLE=doc/integration_timing_$(ECO1).rst
+
+eco1-views:
+	test -f $(ECO1_FINAL).odb -a -f $(ECO1_FINAL).gds
+	$(MAKE) --no-print-directory views $(ECO1_VIEW_VARS)
+
+eco1-views-commit:
+	test -f $(ECO1_FINAL).odb -a -f $(ECO1_FINAL).gds
+	$(MAKE) --no-print-directory views-commit $(ECO1_VIEW_VARS)
+
+eco1-check-views:
+	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS) VIEW_CHECKED=views/$(ECO1)
+
+.PHONY: eco1-views eco1-views-commit eco1-check-views
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+# The views of release 1.1 come from the ECO's final layout by the same
+# rules, and its abstract and models are committed beside those of 1.0.
+ECO1_VIEW_VARS = FLOW_DIR=$(ECO1_FLOW) VIEW_INPUTS= VIEW_COMMITTED=views/$(ECO1) \
+    VIEW_CONFIG=$(ECO1_CONFIG) VIEW_TABLE=doc/integration_timing_$(ECO1).rst
+
+eco1-views:
+	test -f $(ECO1_FINAL).odb -a -f $(ECO1_FINAL).gds
+	$(MAKE) --no-print-directory views $(ECO1_VIEW_VARS)
+
+eco1-views-commit:
+	test -f $(ECO1_FINAL).odb -a -f $(ECO1_FINAL).gds
+	$(MAKE) --no-print-directory views-commit $(ECO1_VIEW_VARS)
+
+eco1-check-views:
+	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS) VIEW_CHECKED=views/$(ECO1)
+
+.PHONY: eco1-views eco1-views-commit eco1-check-views
