@@ -111,8 +111,8 @@
 -  // Flags change only at the ends of D4 to D7, so the request registered
 -  // every cycle is current from D1 to D5.
 +  // Flags change only at the ends of D4 to D7 and the pointer only at the
-+  // end of D3, so the request registered every cycle is current from D1 to
-+  // D5.
++  // end of D3, so the request registered every cycle is current in D2 and
++  // D3, where it is read.
    always_ff @(posedge clk) begin
      refresh_agg <= refresh_index;
      if (rst)

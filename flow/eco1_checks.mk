@@ -72,25 +72,3 @@ eco1-check-views:
 	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS) VIEW_CHECKED=views/$(ECO1)
 
 .PHONY: eco1-views eco1-views-commit eco1-check-views
-
-# ==============================================================================
-# Views
-# ==============================================================================
-
-# The views of release 1.1 come from the ECO's final layout by the same
-# rules, and its abstract and models are committed beside those of 1.0.
-ECO1_VIEW_VARS = FLOW_DIR=$(ECO1_FLOW) VIEW_INPUTS= VIEW_COMMITTED=views/$(ECO1) \
-    VIEW_CONFIG=$(ECO1_CONFIG) VIEW_TABLE=doc/integration_timing_$(ECO1).rst
-
-eco1-views:
-	test -f $(ECO1_FINAL).odb -a -f $(ECO1_FINAL).gds
-	$(MAKE) --no-print-directory views $(ECO1_VIEW_VARS)
-
-eco1-views-commit:
-	test -f $(ECO1_FINAL).odb -a -f $(ECO1_FINAL).gds
-	$(MAKE) --no-print-directory views-commit $(ECO1_VIEW_VARS)
-
-eco1-check-views:
-	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS) VIEW_CHECKED=views/$(ECO1)
-
-.PHONY: eco1-views eco1-views-commit eco1-check-views
