@@ -20,9 +20,9 @@ packets of 96 bytes and more (96 bytes plus 20 bytes of preamble and gap take
 backlogged class alone as well as for many.
 
 The slice is one flat level, ``chonburi_sch``, on ASAP7 with seven
-single-port SRAM macros, at 65,618 standard cells (section 15.1). A
-neighbor's 576-bit egress bus crosses the block from west to east through two
-register stages on its own clock. The ports, registers and the rules that the
+single-port SRAM macros, at 65,618 standard cells in release 1.0 (section
+15.1). A neighbor's 576-bit egress bus crosses the block from west to east
+through two register stages on its own clock. The ports, registers and the rules that the
 queue manager follows are given in the slice interface document. This plan
 fixes the scheduling rules, the timing of every memory access, the floorplan
 and the clocking.
@@ -39,6 +39,31 @@ with 48 aggregates and 192 classes, the bottom of the range. The estimate was
 low, and the planned size is now the measured one of section 15.1. The
 memories hold 64 aggregates, so values above 64 would need deeper macros, and
 rows 48 to 63 are unused.
+
+Release 1.0 is built from the frozen RTL. Release 1.1, the refresh order
+ECO, changes the order in which refresh flags are served (section 10.4), for
+the service bound of design review R2-2, and gives the ID register a new
+value so that software can tell which bound applies. The ECO touches
+``sch_rt_select``, ``sch_decide``, the top level and the package, and it is
+kept as patches that the build applies to a copy of the released sources.
+The two releases are compared in the table below. Every statement of this
+plan applies to both unless it names a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID`` register
+     - Refresh order
+     - Sources
+   * - 1.0
+     - 0x5343_4801
+     - Lowest-numbered flagged aggregate first
+     - Frozen RTL
+   * - 1.1
+     - 0x5343_4802
+     - Rotating, from the aggregate after the last refresh
+     - Frozen RTL with the refresh order ECO
 
 2. Clocks, Resets and Modes
 ===========================
@@ -567,13 +592,20 @@ aggregates promote in one interval, the last of them waits for every refresh
 ahead of it. Three intervals in four offer a refresh, so with no
 configuration pending a hidden eligible class is found within
 ``ceil(4 * NUM_AGGREGATES / 3)`` intervals (64 at 48 aggregates), sooner when
-another operation rebuilds its aggregate. That figure holds while no summary
-is flagged a second time during the wait. A refreshed summary whose new next
-entry promotes while classes are still pending is flagged again, and it is
-then served ahead of every higher-numbered aggregate once more. For any
+another operation rebuilds its aggregate.
+
+A refreshed summary whose new next entry promotes while classes are still
+pending is flagged again. Release 1.0 serves the lowest-numbered flagged
+aggregate first (section 10.1), so such a summary is served ahead of every
+higher-numbered aggregate once more. In 1.0 the figure above therefore holds
+only while no summary is flagged a second time during the wait, and for any
 traffic the bound is the sweep, which rebuilds every summary once in
-``4 * NUM_AGGREGATES`` intervals. The model follows the same rule. The
-interface document, section 5.4, gives the resulting service bound.
+``4 * NUM_AGGREGATES`` intervals. Release 1.1 serves the flags in rotating
+order (section 10.4), so a summary that is flagged again waits behind every
+other flagged one, and the figure above holds for any traffic while no
+configuration is pending. The model follows the rule of each release. The
+interface document, section 5.4, gives the resulting service bound of both
+releases, with and without configuration traffic.
 
 9.4 Decision update
 -------------------
@@ -601,9 +633,11 @@ service also advances the virtual times, as in HFSC.
 
 The AUX slot of interval ``k`` is the sweep when ``k`` is a multiple of four.
 Otherwise it serves a pending table command or ``TIME`` write from the APB
-crossing, and failing that a refresh of the lowest-numbered aggregate with its
-refresh flag set. The interval counter ``k`` restarts with the core reset. A
-table command waits at most two intervals for its slot.
+crossing, and failing that a refresh of an aggregate whose refresh flag is
+set. Release 1.0 refreshes the lowest-numbered such aggregate, and release
+1.1 the first one after the aggregate of the last refresh (section 10.4). The
+interval counter ``k`` restarts with the core reset. A table command waits at
+most two intervals for its slot.
 
 10.2 Sweep
 ----------
@@ -639,6 +673,68 @@ A class write writes both curve rows, the slope copy in ``u_leaf_vt`` and the
 real-time enable copy in ``u_agg``. An aggregate write writes the aggregate
 slope in ``u_agg``. A read loads the results from ``S(k)``. A ``TIME`` write
 sets ``now(k + 1)``. Configuration never writes runtime fields.
+
+10.4 Refresh order
+------------------
+
+Release 1.1 serves the refresh flags in rotating order. The refresh pointer
+holds the aggregate of the last refresh, and the refresh search takes the
+lowest-numbered flagged aggregate above the pointer. When there is none, the
+search wraps to the lowest-numbered flagged aggregate, which is the
+pointed-at one itself when no other is flagged. The pointer moves forward
+only to a flagged aggregate, so it never passes one that stays flagged. Every
+flagged aggregate is therefore refreshed before any other aggregate is
+refreshed twice, and at most ``NUM_AGGREGATES - 1`` refreshes come ahead of
+it.
+
+The pointer moves only when the AUX slot issues a refresh. ``sch_decide``
+raises ``refresh_taken`` in D3 when the AUX operation issued at the end of D2
+is a refresh, and the pointer loads ``refresh_agg`` at the end of D3. The
+request register still holds the issued aggregate at that point, because the
+flags change only at the ends of D4 to D7 and the pointer at the end of D3.
+In 1.1 the request is so the same from D1 to D4 and follows the moved pointer
+from D5, where 1.0 holds it to D5. The request is read only in D2, by the
+slot, and in D3, by the pointer load, so the shorter window is harmless.
+
+A sweep, a table command or a ``TIME`` write in the slot leaves the pointer
+where it is. So does a rebuild of the pointed-at aggregate by any other
+operation, because ``sch_rt_select`` sees every rebuild alike on its build
+bus and cannot tell a refresh from the others. The core reset sets the
+pointer to ``NUM_AGGREGATES - 1``, so the first search after reset starts at
+aggregate 0, as in 1.0. Promotion, the refresh flag and its clearing by any
+rebuild are the same in both releases.
+
+The pointer register is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset value
+     - Clock
+     - Load
+     - Scan
+   * - ``u_rt_select.refresh_pointer``
+     - 6 bits
+     - ``NUM_AGGREGATES - 1`` (47), synchronous, core reset
+     - ``clk_core``, not gated
+     - ``refresh_agg`` while ``refresh_taken`` is high
+     - Scan flip-flops (section 13)
+
+The strobe is a new port between two units, as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Driven by
+     - Read by
+     - High
+   * - ``refresh_taken``
+     - ``sch_decide``
+     - ``sch_rt_select``
+     - In D3 of an interval whose AUX operation is a refresh
 
 11. Throughput
 ==============
@@ -684,6 +780,12 @@ the flip-flop counts of the first synthesis so that the longest chain is
 within 25% of the total divided by 16. Reset synchronizer flip-flops are the
 only non-scan registers, and no chain ends on a synchronizer's first stage.
 
+In release 1.1 the six flip-flops of the refresh pointer are stitched at the
+end of the core chain whose end lies nearest them, which the integration
+notes name in section 6. The core chains of 1.0 hold 1,089 or 1,090 flops
+there, so that chain grows to at most 1,096. The limit of 25% over the new
+mean of 963 flops is 1,204.
+
 The summary registers of each aggregate sit behind a clock gate, enabled when
 the summary is rebuilt or promotes. Clock gates take ``scan_en`` on their test
 enable.
@@ -727,7 +829,8 @@ The slice is planned at 65,618 standard cells, 15,412 of them registers, and
 seven macros. That is the synthesized netlist at 48 aggregates (run 13,
 ``synth_cells`` in ``runs/signoff.csv``), and it stays within the sign-off
 limit of 100,000 cells. A rebuild of the synthesis from the frozen RTL with
-the report by module added gives the same netlist byte for byte. Two of the
+the report by module added gives the same netlist byte for byte. These are
+the cells of release 1.0, and section 15.5 gives the budget of 1.1. Two of the
 units, the real-time selector and the decision unit, hold three quarters of
 the cells. The two selectors and the decision unit together hold 85% of the
 registers. Of these, 6,720 are the summaries of the 48 aggregates in the two
@@ -769,6 +872,28 @@ One 32-bit compare-and-select level takes about 335 ps in LVT at the slow
 corner. Two levels per cycle use about 85% of the period, so the search needs
 no SLVT cells, and SLVT stays below its 32% share.
 
+15.5 Release 1.1 budgets
+------------------------
+
+The rotating search of release 1.1 runs from the registered refresh flags
+and the pointer to the request register in one ``clk_core`` cycle of 1111 ps.
+The 1.0 search has the same endpoints, and no multicycle path is taken on
+either. The 1.1 search masks the flags above the pointer, encodes both the
+masked and the whole flag vector, and selects between the two. This double-width priority
+encode, or a 48-bit rotate in its place, is about 17 gate levels. The load of
+the pointer from the request register and the strobe from the AUX operation
+kind are short register-to-register paths, held to the same hold check as
+every other.
+
+The six flip-flops with their load selection, the mask, the second encoder,
+the select and the strobe are expected to add cells in the low hundreds. The
+layout of 1.1 is an ECO of the 1.0 layout. The outline, the pins, the macros,
+the power grid and every cell outside the changed cones stay where 1.0
+placed them. Setup at the slow corner and hold at the fast corner must stay
+at or above 0 with the uncertainties, on-chip variation and derates of
+section 2.1. The stage margins are not derived again, so the final WNS of the
+ECO is judged against the final stage of 1.0.
+
 16. Verification
 ================
 
@@ -785,6 +910,19 @@ can take effect, merges equal ones, and fails beyond 48. The ``apb`` run
 reaches 20 in its step that checks results over other commands, and reached
 50 when that step was moved about 0.6 us later, so a change to that run must
 keep an eye on the count that the bench prints.
+
+In release 1.1 the model holds the refresh pointer, and two copies are equal
+only when their pointers are equal as well. Copies whose pointers differ can
+stay apart for the rest of a run, so the ``apb`` run's count must be measured
+again for 1.1 against the same limit of 48. The ``apb`` run also reads
+``ID``. The ``eligibility`` run of 1.1 adds a starvation phase, in which one
+class holds the earliest deadline of every backlogged class while its
+aggregate waits for a refresh and APB commands land on its turn. The phase
+prints ``refresh_wait_intervals``, counted from the interval of that class's
+first decision at the outputs, and the sign-off of 1.1 holds it to the bound
+of the interface document, section 5.4. The same phase on the 1.0 RTL must
+print a wait above that bound. None of these 1.1 runs has been made yet, so
+no figure of them is given here.
 
 The sign-off mutation run draws 30 faults over the whole RTL and 20 in its
 control logic, and the testbench catches 29 of the 30 and 19 of the 20 (run
