@@ -10,7 +10,8 @@ The slice exchanges events and decisions with the port's queue manager on
 576-bit egress bus from its west edge to its east edge on ``clk_fabric``.
 Everything that is visible at the ports and registers is given here. The
 scheduling rules behind the decisions are given in the slice plan, sections 5
-to 10.
+to 10. Releases 1.0 and 1.1 differ at the ports and registers only in the
+``ID`` register (section 7) and the real-time service bound (section 5.4).
 
 2. Ports
 ========
@@ -323,31 +324,105 @@ The real-time service of a class can start later than an exact
 least-deadline scheduler would start it. This is a known functional
 limitation of the slice (design review, R2-2). It was accepted because
 keeping every class's times in registers would add about 16,000 flip-flops.
+Release 1.1 narrows the bound under sustained traffic by changing the order
+of refreshes alone.
 
 Each aggregate's summary records one class that is not yet eligible, the one
 with the least eligible time, and promotes it in time (plan, section 9.3).
 Any further class of the aggregate that becomes eligible is hidden until the
 summary is rebuilt from the memories. The rebuild comes from a refresh, from
 any event, decision or table command on the aggregate, or from the sweep. A
-refresh is requested when a summary promotes while classes are pending.
-Refreshes are served lowest-numbered aggregate first, in three intervals of
-four, because the fourth carries the sweep, and each write to ``TIME``,
-``LEAF_CMD`` or ``AGG_CMD`` takes the place of one refresh. A rebuilt
-summary is searched in the interval after the rebuild.
+refresh is requested when a summary promotes while classes are pending. A
+rebuilt summary is searched in the interval after the rebuild. Refreshes take
+the AUX slots that are left after the sweep, which takes every fourth
+interval, and after each write to ``TIME``, ``LEAF_CMD`` or ``AGG_CMD``,
+which takes one slot.
 
-The delay in acting on a class's eligibility is given in the table below,
-counted from the interval whose search an exact scheduler would give the
-class to. The figures are for 48 aggregates and ``clk_core`` at 900 MHz,
-with one time unit being 1/16 cycle.
+Release 1.0 serves refreshes lowest-numbered aggregate first. A refreshed
+summary can be flagged again when its new next entry promotes while classes
+are still pending, and it is then served ahead of the higher-numbered
+aggregates once more. Under sustained real-time load the refresh alone
+therefore does not bound the wait in 1.0. The sweep does, because it rebuilds
+every summary once in ``4 * NUM_AGGREGATES`` intervals whatever the traffic.
+
+Release 1.1 serves refreshes in rotating order, starting after the aggregate
+of the last refresh (plan, section 10.4). A flagged aggregate is then
+refreshed before any other is refreshed twice, so with
+``N = NUM_AGGREGATES`` it is refreshed in the N-th refresh slot after it was
+flagged at the latest. Of any ``W`` intervals the sweep takes at most
+``ceil(W / 4)``, and with ``C(W)`` commands executing in them the wait is at
+most the smallest ``W`` for which::
+
+    W - ceil(W / 4) - C(W) >= N
+
+With no commands this is ``ceil(4N / 3)`` intervals, 64 at 48 aggregates,
+because the sweep takes 16 of any 64 intervals and the other 48 carry a
+refresh.
+
+The command rate is limited by the APB crossing, which carries one access at
+a time. The loop from one command to the next is given in the table below.
+It is counted from the ``clk_core`` edge at the end of D7 of the interval
+``c`` in which a command executes, on which the core toggles its
+acknowledge. The APB master is taken to start the next command's setup phase
+in the cycle after the previous transfer completes, the densest that APB3
+allows. At 100 MHz one ``clk_apb`` cycle is 9 ``clk_core`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Edges
+     - Earliest time after the acknowledge
+   * - Acknowledge through the two synchronizer stages
+     - ``clk_apb``
+     - 2
+     - above 10 ns
+   * - ``apb_pready`` registered
+     - ``clk_apb``
+     - 1
+     - above 20 ns
+   * - Transfer completes
+     - ``clk_apb``
+     - 1
+     - above 30 ns
+   * - Setup phase of the next command, request toggled
+     - ``clk_apb``
+     - 1
+     - above 40 ns (36 cycles)
+   * - Request through the two synchronizer stages, command started
+     - ``clk_core``
+     - 3
+     - 39 cycles
+   * - AUX slot of interval ``c + 6`` samples the command at the end of D2
+     - ``clk_core``
+     - \-
+     - 42 cycles
+
+D2 of interval ``c + 5`` begins 34 cycles after the acknowledge, before the
+earliest start at 39 cycles, so the next command executes in interval
+``c + 6`` at the earliest. It executes in ``c + 7`` when the first APB edge
+comes about 4.4 ns or more after the acknowledge, and one interval later again
+when its slot carries the sweep. Commands are therefore at least six
+intervals apart. With ``C(W) = ceil(W / 6)`` the smallest ``W`` at 48
+aggregates is 83. Of 83 intervals the sweep takes 21 and commands take 14,
+which leaves 48 for refreshes, while 82 intervals leave 47.
+
+The delay in acting on a class's eligibility is given in the table below by
+release, counted from the interval whose search an exact scheduler would
+give the class to. The figures are for 48 aggregates and ``clk_core`` at
+900 MHz, where an interval is 8 cycles of 1.111 ns, that is 8.889 ns or 128
+time units. Every figure in the table is derived by reading the rules and
+the RTL and was not simulated.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Intervals
-     - Cycles
-     - Time
-     - Time units
+     - 1.0 intervals
+     - 1.0 time
+     - 1.1 intervals
+     - 1.1 time
    * - The class is its summary's next entry
      - 0
      - 0
@@ -355,31 +430,36 @@ with one time unit being 1/16 cycle.
      - 0
    * - Hidden, with the refresh slot free
      - 1
-     - 8
      - 8.9 ns
-     - 128
-   * - Hidden, with every summary flagged in one interval and none flagged
-       again during the wait
+     - 1
+     - 8.9 ns
+   * - Hidden, with every summary flagged in one interval, none flagged
+       again during the wait and no commands
      - 64
-     - 512
      - 569 ns
-     - 8,192
-   * - Hidden, under any traffic
+     - 64
+     - 569 ns
+   * - Hidden, under any events and decisions, with no commands
      - 191
-     - 1,528
      - 1.70 us
-     - 24,448
+     - 64
+     - 569 ns
+   * - Hidden, under any traffic, with commands at the densest rate of APB3
+       at 100 MHz
+     - 191
+     - 1.70 us
+     - 83
+     - 738 ns
 
 The third row is ``ceil(4 * NUM_AGGREGATES / 3)`` intervals, the case of the
-design review: the last of the flagged aggregates waits for a refresh of every
-other one. A refreshed summary can be flagged again when its new next entry
-promotes while classes are still pending, and it is then served ahead of the
-higher-numbered aggregates once more, so under sustained real-time load the
-refresh alone does not bound the wait. The sweep rebuilds every summary once
-in ``4 * NUM_AGGREGATES`` intervals whatever the traffic, which gives the last
-row, ``4 * NUM_AGGREGATES - 1`` intervals. Each write to ``TIME``,
-``LEAF_CMD`` or ``AGG_CMD`` during the wait delays the third row by one
-refresh slot and leaves the last unchanged.
+design review, in which the last of the flagged aggregates waits for a
+refresh of every other one. It does not improve in 1.1, because it is set by
+one refresh in each of three intervals of four. The 1.0 figures of the last
+two rows are ``4 * NUM_AGGREGATES - 1`` intervals, the sweep's bound, which
+holds in both releases at any command rate. Each write to ``TIME``,
+``LEAF_CMD`` or ``AGG_CMD`` during a wait takes one refresh slot, so in 1.1
+the bound under commands depends on their rate, and the last row gives the
+most that the crossing allows.
 
 In HFSC, the real-time criterion meets every class's real-time service curve
 when the real-time curves together stay within the link rate, and each packet
@@ -387,14 +467,25 @@ is late against its deadline by at most the link time of one packet already
 being sent. A delay of eligibility leaves the order of the deadlines
 unchanged, so in the slice the same bound holds with every deadline moved
 later by the delay. The guarantee that the slice gives is therefore each
-class's real-time service curve shifted later by 8,192 time units (569 ns, or
-7.1 kB of link time at 100 Gb/s) after one burst of promotions, and by 24,448
-time units (1.70 us, or 21.2 kB) for any traffic. A queue manager that sizes
-its buffers or latency budgets from the real-time curves must add this shift.
+class's real-time service curve shifted later by the delay of the table. In
+release 1.0 the shift is 8,192 time units (569 ns, or 7.1 kB of link time at
+100 Gb/s) after one burst of promotions, and 24,448 time units (1.70 us, or
+21.2 kB) for any traffic. In release 1.1 it is 8,192 time units (569 ns)
+with no commands, and 10,624 time units (738 ns, or 9.2 kB) for any traffic
+with APB3 at 100 MHz. A queue manager that sizes its buffers or latency
+budgets from the real-time curves must add this shift, and the ``ID``
+register (section 7) tells which release applies.
+
 The shift is derived from the rules and the RTL and was not measured. The
 ``eligibility`` run of the testbench, which flags all 48 summaries in one
-interval, prints a longest refresh wait of 55 intervals
-(``refresh_wait_intervals``, sign-off bench of run 11).
+interval, printed a longest refresh wait of 55 intervals on release 1.0
+(``refresh_wait_intervals``, sign-off bench of run 11). In release 1.1 that
+run adds a starvation phase, in which the waiting class has the earliest
+deadline of every backlogged class and APB commands land on its aggregate's
+turn, and the wait is taken from the interval of that class's first
+decision. The phase has not been run yet, and its figure will be given here
+with its run.
+
 6. Resets
 =========
 
@@ -461,7 +552,7 @@ read. The register map is given in the table below.
      - ``ID``
      - RO
      - APB
-     - Constant 0x5343_4801
+     - Constant 0x5343_4801 in release 1.0, 0x5343_4802 in release 1.1
    * - 0x0004
      - ``STATUS``
      - RO
