@@ -11,7 +11,8 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each fault below was shown by a failing case. The plan
 was then fixed, and the table names the testbench run (``+test=NAME``) or the
 flow run that covers each case. A second review of the plan, with the same
-method, gave the cases of section 3.
+method, gave the cases of section 3. The plan of release 1.1, the refresh
+order ECO, was reviewed the same way, and its cases are given in section 4.
 
 2. First Review
 ===============
@@ -136,12 +137,17 @@ The cases of the second review are given in the table below.
        last hidden eligible class waits for every refresh ahead of it, up to
        64 intervals at 48 aggregates.
      - medium
-     - Not fixed. Keeping every class's times in registers would add about
-       16,000 flip-flops and 450 comparators. The plan states the rule and
-       its worst case, and the model follows it. The interface document,
-       section 5.4, gives the resulting real-time service bound, which also
-       covers summaries that are flagged again during the wait.
-     - ``eligibility`` (prints the wait)
+     - Not fixed in release 1.0. Keeping every class's times in registers
+       would add about 16,000 flip-flops and 450 comparators. The plan
+       states the rule and its worst case, and the model follows it.
+       Release 1.1 serves refreshes in rotating order (section 4), which
+       bounds the wait under any traffic to 64 intervals with no commands
+       and 83 at the densest command rate, against 191 in 1.0. Still open:
+       the burst case stays at 64 intervals, the 1.1 bound under commands
+       depends on their rate, and release 1.0 keeps its order and its bound.
+       The interface document, section 5.4, gives the bounds of both
+       releases, read from the RTL.
+     - ``eligibility`` (prints the wait), and its starvation phase in 1.1
    * - R2-3
      - A class with a fast real-time and a slow link-sharing curve runs its
        virtual time 2^31 units ahead of a sibling, and the compare inverts.
@@ -168,3 +174,67 @@ The cases of the second review are given in the table below.
        into one operation. Refresh, sweep and configuration share one slot,
        with the sweep in every fourth interval.
      - ``workload`` (APB commands under load)
+
+4. Refresh Order ECO Review
+===========================
+
+The cases of the review of the refresh order ECO are given in the table
+below. Each test named there belongs to the testbench of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Aggregates 0 to 46 are flagged again within three intervals of each
+       refresh, and 47 waits. A pointer loaded on every D6 rebuild is pulled
+       back by each sweep, so 47 is refreshed in interval 179. A pointer
+       loaded from the D2 request whenever one stands moves to aggregate 10
+       when a ``LEAF_CMD`` takes the slot, so 10 stays flagged and waits 47
+       more refreshes.
+     - high
+     - ``sch_decide`` raises ``refresh_taken`` in D3 when the AUX operation
+       issued is a refresh, because ``sch_rt_select`` cannot tell a refresh
+       from the other AUX rebuilds. The pointer loads ``refresh_agg`` on it,
+       while the request register still holds the issued aggregate.
+       ``sch_decide`` and the top level join the patch and the cells that
+       the layout ECO may change.
+     - ``eligibility``, starvation phase, with APB commands landing on the
+       waiting aggregate's turn
+   * - ECO-2
+     - Pointer 3, aggregates 5 and 10 flagged, 4 flagged one interval later,
+       and a ``LEAF_CMD`` read that may execute in interval 1 or 2. The two
+       reference model copies end with pointers 10 and 4 and never merge.
+       Every later command that may execute in two intervals doubles them,
+       so six such commands pass the bench's limit of 48.
+     - medium
+     - The copies compare the pointer when they merge, and the count of
+       copies that the ``apb`` run prints is measured again against 48.
+     - ``apb``, with its count recorded for 1.0 and for 1.1
+   * - ECO-3
+     - The hidden class of aggregate 47 has a later deadline than the
+       classes decided meanwhile, so a late refresh changes no decision. A
+       faulty slice passes, and the wait figure is the model's own count,
+       which meets the goal.
+     - medium
+     - The waiting class has the earliest deadline of every backlogged
+       class, and the figure is taken from the interval of its first
+       decision at the slice's outputs.
+     - ``eligibility``, starvation phase, also run on the 1.0 RTL, where it
+       must print a wait above the bound
+   * - ECO-4
+     - Every register reads the same in both releases, so a driver cannot
+       tell which service bound applies.
+     - low
+     - ``ID`` reads 0x5343_4802 in release 1.1.
+     - ``apb`` (reads ``ID``)
+
+None of the runs named in this section has been made yet on release 1.1 or,
+for ECO-3, on the 1.0 RTL. Their figures, among them the wait of the
+starvation phase and the count of copies of the ``apb`` run, will be
+recorded with the runs.
