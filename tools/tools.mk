@@ -72,3 +72,8 @@ equiv: $(FLOW_DIR)/4_place.odb $(NETLIST)
 SIM_THREADS ?= 4
 sim_netlist = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(2) \
     $(foreach file,$(3),$(if $(filter %.f,$(file)),-f $(file),$(file))) > $(1) 2>&1
+
+# A run of the testbench from source, compiled and run at once. Words: log,
+# top, include folders, sources, plusargs.
+sim_bench = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top $(2) $(addprefix -I ,$(3)) \
+    $(4) $(5) > $(1) 2>&1
