@@ -90,7 +90,7 @@
    task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 0);
 --- a/tb/chonburi_sch_tests.svh
 +++ b/tb/chonburi_sch_tests.svh
-@@ -124,6 +124,254 @@
+@@ -124,6 +124,257 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -327,6 +327,9 @@
 +    refresh_watch_active = 0;
 +    turn_aggregate       = -1;
 +    $display("bench: %0d class reads during the wait, %0d in the refresh slot of aggregate %0d", commands, turn_hits, last);
++    if (turn_hits == 0) begin
++      fail($sformatf("no class read took the refresh slot of aggregate %0d", last));
++    end
 +    if (start < 0 || decided < 0) begin
 +      fail($sformatf("waiting class %0d flagged in interval %0d, decided in %0d", waiting, start, decided));
 +    end else begin
@@ -345,7 +348,7 @@
    // workload: many classes, both criteria, APB commands under load
    // --------------------------------------------------------------------------
  
-@@ -385,7 +633,7 @@
+@@ -385,7 +636,7 @@
    task automatic test_apb();
      logic [31:0] value;
      logic [31:0] stage[6];
@@ -354,7 +357,7 @@
      bring_up();
  
      // Constant and status registers
-@@ -533,6 +781,15 @@
+@@ -533,6 +784,15 @@
      audit_range(16, 23);
      apb_expect(ADDR_STATUS, 32'd0);
  
@@ -370,16 +373,16 @@
      // Core reset after a class read clears STAGE and RESULT
      audit(0, 17);
      if (primary().result[7] == '0) begin
-@@ -1211,7 +1468,7 @@
+@@ -1211,7 +1471,7 @@
      int first;
      int order_a;
      int order_b;
 -    watchdog_ns = 80000.0;
-+    watchdog_ns = 200000.0;
++    watchdog_ns = 90000.0;
      bring_up();
  
      // Filler holds the link-sharing criterion at aggregate 0
-@@ -1311,6 +1568,16 @@
+@@ -1311,6 +1571,16 @@
        fail($sformatf("only %0d summaries waited for a refresh together", primary().refresh_peak));
      end
      audit_range(0, 7);
