@@ -97,7 +97,7 @@
 +  // Refresh starvation
 +  // --------------------------------------------------------------------------
 +
-+  localparam int REFRESH_WAIT_BOUND = 88;
++  localparam int REFRESH_WAIT_BOUND = 83;
 +  localparam int FILLER_CLASS       = 0;
 +  localparam int SINK_CLASS         = 1;
 +  localparam int SINK_CLASSES       = 2;

@@ -158,3 +158,14 @@ what   = "unread_input"
 names  = ["evt_data[24]", "evt_data[25]", "evt_data[26]", "evt_data[27]",
           "evt_data[28]", "evt_data[29]", "evt_data[30]", "evt_data[31]"]
 reason = "bits 31:24 of the event word are ignored by the interface"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Refresh wait of the bench's starvation phase, in intervals, against the
+# bound of the rotating order at 48 aggregates under the densest command
+# traffic (interface, section 5.4)
+[[goal]]
+figure = "bench_max_refresh_wait_intervals"
+max    = 83.0
