@@ -35,9 +35,26 @@ eco1-check-scan:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO1_FINAL).v \
 	    SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt SCAN_DIR=$(ECO1_CHECKS)/scan
 
-eco1-check-xreset:
-	test -f $(ECO1_FINAL).v
-	$(MAKE) --no-print-directory check-xreset XRESET_NETLIST=$(ECO1_FINAL).v XRESET_DIR=$(ECO1_CHECKS)/xreset
+# Outputs after reset, and the refresh pointer of 1.1 at its reset value
+ECO1_XRESET_NETLIST ?= $(ECO1_FINAL).v
+ECO1_XRESET_DIR     ?= $(ECO1_CHECKS)/xreset
+
+eco1-check-xreset: $(CELL_MODELS)
+	test -f $(ECO1_XRESET_NETLIST)
+	$(MAKE) --no-print-directory check-xreset XRESET_NETLIST=$(ECO1_XRESET_NETLIST) XRESET_DIR=$(ECO1_XRESET_DIR) \
+	    XRESET_SOURCES="$(CELL_MODELS) $(ECO1_XRESET_NETLIST) tests/xreset_pointer.sv"
+	grep "^xreset: refresh_pointer" $(ECO1_XRESET_DIR)/xreset.log
+	grep -q "^XRESET POINTER PASS" $(ECO1_XRESET_DIR)/xreset.log
+
+# A copy of the netlist whose pointer bit 0 has an undriven input, which the
+# pointer check must refuse
+eco1-check-xreset-bad: $(CELL_MODELS)
+	@mkdir -p $(ECO1_CHECKS)/xreset_bad
+	sed -f tests/cases/xreset_pointer_open.sed $(ECO1_FINAL).v > $(ECO1_CHECKS)/xreset_bad/netlist.v
+	! cmp -s $(ECO1_FINAL).v $(ECO1_CHECKS)/xreset_bad/netlist.v
+	! $(MAKE) --no-print-directory eco1-check-xreset ECO1_XRESET_NETLIST=$(ECO1_CHECKS)/xreset_bad/netlist.v \
+	    ECO1_XRESET_DIR=$(ECO1_CHECKS)/xreset_bad/run > $(ECO1_CHECKS)/xreset_bad/check.log 2>&1
+	grep "^xreset: refresh_pointer .* [1-9][0-9]* unknown" $(ECO1_CHECKS)/xreset_bad/check.log
 
 eco1-check-rc:
 	$(MAKE) --no-print-directory check-rc RC_LAYOUT=$(ECO1_FINAL).odb RC_DIR=$(ECO1_CHECKS)/rc
@@ -49,7 +66,8 @@ eco1-check-margins:
 	python3 scripts/stage_margins.py --margins flow/$(ECO1)/margins.tcl --reports $(FLOW_DIR)/reports \
 	    --final $(ECO1_SIGNOFF_OUT)/report.json
 
-.PHONY: eco1-check-floorplan eco1-figures eco1-check-scan eco1-check-xreset eco1-check-rc eco1-check-margins
+.PHONY: eco1-check-floorplan eco1-figures eco1-check-scan eco1-check-xreset eco1-check-xreset-bad eco1-check-rc
+.PHONY: eco1-check-margins
 
 # ==============================================================================
 # Views
