@@ -43,9 +43,64 @@ ECO1_NETLIST := $(ECO1_FLOW)/synth/$(TOP).v
 
 INPUTS_eco1_synth := $(TECH) tools/synth.tcl $(FUNC_SDC) $(ECO1_SRC)/applied $(ECO1_PATCHES)
 
+# A call of the released stages in the ECO's folder (the finish below) has
+# rules of its own there, so the ECO's rules stand only in the outer call.
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
 $(ECO1_NETLIST): $(ECO1_DIR)/eco1_synth.sum
 	@$(call synth_run,$(ECO1_FLOW)/synth,$(ECO1_RTL))
 
 eco1-synth: $(ECO1_NETLIST)
 
+endif
+
 .PHONY: eco1-synth
+
+# ==============================================================================
+# Cones of the changed registers
+# ==============================================================================
+
+ECO1_BLOCK   := flow/$(ECO1)
+ECO1_CONES   := $(ECO1_FLOW)/eco1_cones.tsv
+ECO1_LIBERTY  = $(shell echo 'source $(TECH); puts $$::tech(lib_slow)' | tclsh)
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+# Files written beside the netlists that name them
+$(FLOW_DIR)/synth/registers.tsv: $(NETLIST)
+$(ECO1_FLOW)/synth/registers.tsv: $(ECO1_NETLIST)
+
+INPUTS_eco1_cones  := $(ECO1_NETLIST) $(ECO1_FLOW)/synth/registers.tsv $(NETLIST) $(FLOW_DIR)/synth/registers.tsv \
+                      $(TECH) scripts/eco_cones.py $(ECO1_BLOCK)/settings.tcl
+
+# The cones of the changed registers, after a comparison of every other
+# endpoint between the released and the changed netlist. Words: settings,
+# cone table.
+eco1_cones = python3 scripts/eco_cones.py --new $(ECO1_NETLIST) --new-registers $(ECO1_FLOW)/synth/registers.tsv \
+    --old $(NETLIST) --old-registers $(FLOW_DIR)/synth/registers.tsv --settings $(1) \
+    --lef $(LEFS) --liberty $(ECO1_LIBERTY) --output $(2)
+
+$(ECO1_CONES): $(ECO1_DIR)/eco1_cones.sum
+	@mkdir -p $(@D)
+	$(call eco1_cones,$(ECO1_BLOCK)/settings.tcl,$@)
+
+# The same comparison with one changed register left off the list, which
+# it must refuse without writing a table
+ECO1_CONES_BAD := $(ECO1_DIR)/cones_bad
+
+eco1-cones-bad: $(INPUTS_eco1_cones)
+	@rm -rf $(ECO1_CONES_BAD)
+	@mkdir -p $(ECO1_CONES_BAD)
+	sed -f tests/cases/eco1_register_unlisted.sed $(ECO1_BLOCK)/settings.tcl > $(ECO1_CONES_BAD)/settings.tcl
+	! cmp -s $(ECO1_BLOCK)/settings.tcl $(ECO1_CONES_BAD)/settings.tcl
+	! $(call eco1_cones,$(ECO1_CONES_BAD)/settings.tcl,$(ECO1_CONES_BAD)/cones.tsv) > $(ECO1_CONES_BAD)/check.log
+	grep "FAIL" $(ECO1_CONES_BAD)/check.log
+	grep -q "^eco cones: FAIL 1 cones differ outside the listed registers, such as \['u_apb.rdata_reg\[1\]" \
+	    $(ECO1_CONES_BAD)/check.log
+	test ! -e $(ECO1_CONES_BAD)/cones.tsv
+
+eco1-cones: $(ECO1_CONES)
+
+endif
+
+.PHONY: eco1-cones eco1-cones-bad

@@ -1,0 +1,1 @@
+/u_apb.rdata_reg\[1\]/d
