@@ -104,3 +104,55 @@ eco1-cones: $(ECO1_CONES)
 endif
 
 .PHONY: eco1-cones eco1-cones-bad
+
+# ==============================================================================
+# Layout of the ECO
+# ==============================================================================
+
+# Each stage saves its database under the ECO's folder. The first reads the
+# released final layout, which is not built again here while its sums match.
+ECO1_START   := $(FLOW_DIR)/6_final.odb
+ECO1_RUN     := FLOW_DIR=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) $(PNR_RUN)
+ECO1_LIB     := $(LAYOUT_LIB) flow/lib/corners.tcl $(ECO1_BLOCK)/settings.tcl $(ECO1_BLOCK)/eco_steps.tcl
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+$(FLOW_DIR)/reports/scan_chains.rpt: $(FLOW_DIR)/4_place.odb
+
+INPUTS_eco1_edit   := $(ECO1_START) $(FLOW_DIR)/reports/scan_chains.rpt $(ECO1_CONES) $(ECO1_LIB) \
+                      $(ECO1_BLOCK)/edit.tcl $(BLOCK)/settings/cts.tcl $(FUNC_SDC)
+INPUTS_eco1_route  := $(ECO1_FLOW)/6_eco1_edit.odb $(ECO1_LIB) $(ECO1_BLOCK)/route.tcl $(BLOCK)/settings/route.tcl \
+                      $(FUNC_SDC)
+INPUTS_eco1_repair := $(ECO1_FLOW)/6_eco1_route.odb $(ECO1_LIB) $(ECO1_BLOCK)/repair.tcl $(BLOCK)/settings/eco.tcl \
+                      $(FUNC_SDC) $(SHIFT_SDC)
+
+# Cones copied in, dead cells removed, the new cells placed and repaired
+# on the placement forecast at the margins of the tree stage
+$(ECO1_FLOW)/6_eco1_edit.odb: $(ECO1_DIR)/eco1_edit.sum
+	FLOW_STAGE=cts ECO_START=$(ECO1_START) ECO_CONES=$(ECO1_CONES) \
+	    $(ECO1_RUN) $(ECO1_FLOW)/edit.log $(ECO1_BLOCK)/edit.tcl > /dev/null
+	@grep -h "^eco edit:" $(ECO1_FLOW)/edit.log | grep -v "clocked by"
+	@head -3 $(ECO1_FLOW)/reports/6_eco1_edit.rpt
+
+$(ECO1_FLOW)/6_eco1_route.odb: $(ECO1_DIR)/eco1_route.sum
+	FLOW_STAGE=route $(ECO1_RUN) $(ECO1_FLOW)/route.log $(ECO1_BLOCK)/route.tcl > /dev/null
+	@grep -h "^eco route:\|DRT-0199" $(ECO1_FLOW)/route.log | tail -2
+
+$(ECO1_FLOW)/6_eco.odb: $(ECO1_DIR)/eco1_repair.sum
+	FLOW_STAGE=eco $(ECO1_RUN) $(ECO1_FLOW)/repair.log $(ECO1_BLOCK)/repair.tcl > /dev/null
+	@grep -h "^eco repair:" $(ECO1_FLOW)/repair.log
+	@head -3 $(ECO1_FLOW)/reports/6_eco.rpt
+
+# Fill, final files and GDS by the released finish stage in the ECO's
+# folder. Its database is given as old, so that this call never looks at
+# the stages before it there.
+eco1-finish: $(ECO1_FLOW)/6_eco.odb
+	$(MAKE) --no-print-directory finish FLOW_DIR=$(ECO1_FLOW) -o $(ECO1_FLOW)/6_eco.odb
+
+eco1-edit: $(ECO1_FLOW)/6_eco1_edit.odb
+eco1-route: $(ECO1_FLOW)/6_eco1_route.odb
+eco1-repair: $(ECO1_FLOW)/6_eco.odb
+
+endif
+
+.PHONY: eco1-edit eco1-route eco1-repair eco1-finish
