@@ -156,3 +156,25 @@ eco1-repair: $(ECO1_FLOW)/6_eco.odb
 endif
 
 .PHONY: eco1-edit eco1-route eco1-repair eco1-finish
+
+# ==============================================================================
+# Frozen layout
+# ==============================================================================
+
+# The except list of sign-off's frozen layout table follows the cell names
+# of the ECO's stages, so it is generated into a committed file that the
+# configuration includes
+ECO1_FROZEN  := signoff/$(ECO1).frozen.toml
+ECO1_CHANGES := $(ECO1_FLOW)/reports/eco1_edit_cells.tsv $(ECO1_FLOW)/reports/eco1_repair_cells.tsv
+ECO1_KEEP    := ports pins pin_order outline placement clock_tree
+ECO1_PREFIX   = $(shell echo 'source $(ECO1_BLOCK)/settings.tcl; puts $$::eco(prefix)' | tclsh)
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+eco1-frozen: $(ECO1_FLOW)/6_eco.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --changes $(ECO1_CHANGES) --prefix $(ECO1_PREFIX) \
+	    --start $(FLOW_DIR)/6_final.def --keep $(ECO1_KEEP) --output $(ECO1_FROZEN)
+
+endif
+
+.PHONY: eco1-frozen

@@ -3,7 +3,7 @@
 # Sign-off configuration of the refresh order ECO
 # ==============================================================================
 
-include = "signoff/chonburi_sch_eco1.limits.toml"
+include = ["signoff/chonburi_sch_eco1.limits.toml", "signoff/chonburi_sch_eco1.frozen.toml"]
 design  = "eco/design.json"
 
 [files]
