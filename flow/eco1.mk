@@ -178,3 +178,39 @@ eco1-frozen: $(ECO1_FLOW)/6_eco.odb scripts/eco_frozen.py
 endif
 
 .PHONY: eco1-frozen
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+# The ECO's region of the final layout, with every added cell highlighted
+ECO1_PICTURE := $(ECO1_FLOW)/eco1_region.png
+ECO1_MARKED   = $(ECO1_PREFIX)* u_rt_select.refresh_pointer*
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+eco1-picture: eco1-finish
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO1_FLOW)/6_final.def \
+	    -rd png=$(ECO1_PICTURE) -rd width=$(PICTURE_WIDTH) -rd window=highlight -rd highlight="$(ECO1_MARKED)" \
+	    -rd lefs="$$(echo 'source $(TECH); puts [concat $$::tech(lef_tech) $$::tech(lef_cells) $$::tech(lef_macros)]' | tclsh)" \
+	    > $(ECO1_FLOW)/picture.log 2>&1 || (grep -v "^Warning" $(ECO1_FLOW)/picture.log | tail -20; exit 1)
+	@grep -h "^picture: wrote\|^picture: .* highlighted" $(ECO1_FLOW)/picture.log
+
+endif
+
+.PHONY: eco1-picture
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+# The ECO's final netlist traced and shifted against its own chain report
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+eco1-check-scan: eco1-finish
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO1_FLOW)/6_final.v \
+	    SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt SCAN_DIR=$(CHECK_DIR)/scan_eco1
+
+endif
+
+.PHONY: eco1-check-scan

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import collections
+import fnmatch
 import os
 import re
 
@@ -74,6 +75,14 @@ def read_regions(path):
     return regions
 
 
+# Optional window in um (left bottom right top), or "highlight" for the
+# middle 80% of the highlighted cells in each direction with 10 um around
+# them, and cells to highlight, by name patterns
+window = globals().get("window", "").split()
+highlight = globals().get("highlight", "").split()
+if window and len(window) != 4 and window != ["highlight"]:
+    raise RuntimeError(f"picture: window needs four values in um or highlight, not {window}")
+
 blocks = read_blocks(lefs.split())
 regions = read_regions(def_file)
 if top.child_instances() == 0:
@@ -91,6 +100,16 @@ for inst in top.each_inst():
         holder = re.split(r"[./]", name)
         label = ".".join(holder[:-1]) if len(holder) > 1 else name
         macros.append((label, inst.cell.name, inst.bbox()))
+
+# Highlighted cells, by their DEF names with the escapes taken out
+marked = []
+if highlight:
+    for inst in top.each_inst():
+        name = (inst.property("name") or "").replace("\\", "")
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in highlight):
+            marked.append(inst.bbox())
+    if not marked:
+        raise RuntimeError(f"picture: no cell matches {highlight}")
 
 # Standard cell area as the merged outlines of every other cell
 outlines = top.begin_shapes_rec(layout.find_layer("OUTLINE"))
@@ -139,6 +158,8 @@ def pin_label(group):
     return " ".join(sorted({name.split("_")[0] + "_*" for name in names}))
 
 
+if highlight:
+    print(f"picture: {len(marked)} cells highlighted")
 print(f"picture: {len(macros)} macros, {len(regions)} regions, "
       f"{sum(len(group) for _, group in pin_groups)} pins in {len(pin_groups)} groups")
 for label, master, box in macros:
@@ -224,11 +245,31 @@ for edge, group in pin_groups:
     shapes["pins"].append(bar.enlarged(um // 4, um // 4))
     label("pins", name, PIN_SIZE, center, turns.get(edge, db.Trans.R0))
 
-# Design and stage, under the south-east corner
+# Highlighted cells
+shapes["marked"] = marked
+
+# Picture window
+area = die.enlarged(15 * um, 15 * um)
+if window == ["highlight"]:
+    xs = sorted(box.center().x for box in marked)
+    ys = sorted(box.center().y for box in marked)
+    low, high = len(marked) // 10, len(marked) - 1 - len(marked) // 10
+    area = db.Box(xs[low], ys[low], xs[high], ys[high]).enlarged(10 * um, 10 * um)
+elif window:
+    area = db.DBox(*[float(value) for value in window]).to_itype(layout.dbu)
+
+# Design and stage, under the south-east corner of the die or inside that
+# of the window
 caption = f"{top.name}  {os.path.splitext(os.path.basename(def_file))[0]}"
 length = ADVANCE * len(caption) * CAPTION_SIZE
-label("caption", caption, CAPTION_SIZE,
-      db.Point(round(die.right - length / 2), die.bottom - GAP - round(0.6 * PIN_SIZE)))
+if window:
+    caption_size = area.height() / 40
+    length = ADVANCE * len(caption) * caption_size
+    label("caption", caption, caption_size,
+          db.Point(round(area.right - length / 2 - caption_size), round(area.bottom + caption_size)))
+else:
+    label("caption", caption, CAPTION_SIZE,
+          db.Point(round(die.right - length / 2), die.bottom - GAP - round(0.6 * PIN_SIZE)))
 
 shapes["die"] = [die]
 
@@ -251,6 +292,7 @@ STYLE = [
     ("M6",            None,     0x2b5866, 1),
     ("M7",            None,     0x4d2733, 1),
     ("cells",         None,     0x5fae6e, 1),
+    ("marked",        0xffe14d, 0xffe14d, 1),
     ("region",        None,     0xf0b429, 2),
     ("die",           None,     0x9a9a9a, 1),
     ("macro",         0x16324f, 0x4fc3f7, 2),
@@ -295,7 +337,6 @@ for key, value in (("background-color", "#000000"), ("grid-visible", "false"),
                    ("text-lazy-rendering", "false")):
     view.set_config(key, value)
 
-area = die.enlarged(15 * um, 15 * um)
 width = int(width)
 height = round(width * area.height() / area.width())
 view.save_image_with_options(png, width, height, 0, 2, 0, area.to_dtype(layout.dbu))
