@@ -440,8 +440,9 @@ unlock_cells $block
 
 # The cones come as synthesis left them, far from timed, so they are
 # repaired before routing at the margins of the tree stage, which timed on
-# the same forecast. The released cells stay locked, so that only new and
-# resized cells move.
+# the same forecast. The released cells stay locked, so that only new cells
+# move or change size. Left free, 10,274 of them were resized for the same
+# slack.
 estimate_parasitics -placement
 report_parasitic_stage 6_eco1_copied
 
