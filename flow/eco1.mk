@@ -43,10 +43,16 @@ ECO1_NETLIST := $(ECO1_FLOW)/synth/$(TOP).v
 
 INPUTS_eco1_synth := $(TECH) tools/synth.tcl $(FUNC_SDC) $(ECO1_SRC)/applied $(ECO1_PATCHES)
 
+# A call of the released stages in the ECO's folder (the finish below) has
+# rules of its own there, so the ECO's rules stand only in the outer call.
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
 $(ECO1_NETLIST): $(ECO1_DIR)/eco1_synth.sum
 	@$(call synth_run,$(ECO1_FLOW)/synth,$(ECO1_RTL))
 
 eco1-synth: $(ECO1_NETLIST)
+
+endif
 
 .PHONY: eco1-synth
 
@@ -117,3 +123,162 @@ eco1-bench-bad: $(ECO1_SRC)/applied
 	done
 
 .PHONY: eco1-before eco1-after eco1-bench-bad
+
+# ==============================================================================
+# Cones of the changed registers
+# ==============================================================================
+
+ECO1_BLOCK   := flow/$(ECO1)
+ECO1_CONES   := $(ECO1_FLOW)/eco1_cones.tsv
+ECO1_LIBERTY  = $(shell echo 'source $(TECH); puts $$::tech(lib_slow)' | tclsh)
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+# Files written beside the netlists that name them
+$(FLOW_DIR)/synth/registers.tsv: $(NETLIST)
+$(ECO1_FLOW)/synth/registers.tsv: $(ECO1_NETLIST)
+
+INPUTS_eco1_cones  := $(ECO1_NETLIST) $(ECO1_FLOW)/synth/registers.tsv $(NETLIST) $(FLOW_DIR)/synth/registers.tsv \
+                      $(TECH) scripts/eco_cones.py $(ECO1_BLOCK)/settings.tcl
+
+# The cones of the changed registers, after a comparison of every other
+# endpoint between the released and the changed netlist. Words: settings,
+# cone table.
+eco1_cones = python3 scripts/eco_cones.py --new $(ECO1_NETLIST) --new-registers $(ECO1_FLOW)/synth/registers.tsv \
+    --old $(NETLIST) --old-registers $(FLOW_DIR)/synth/registers.tsv --settings $(1) \
+    --lef $(LEFS) --liberty $(ECO1_LIBERTY) --output $(2)
+
+$(ECO1_CONES): $(ECO1_DIR)/eco1_cones.sum
+	@mkdir -p $(@D)
+	$(call eco1_cones,$(ECO1_BLOCK)/settings.tcl,$@)
+
+# The same comparison with one changed register left off the list, which
+# it must refuse without writing a table
+ECO1_CONES_BAD := $(ECO1_DIR)/cones_bad
+
+eco1-cones-bad: $(INPUTS_eco1_cones)
+	@rm -rf $(ECO1_CONES_BAD)
+	@mkdir -p $(ECO1_CONES_BAD)
+	sed -f tests/cases/eco1_register_unlisted.sed $(ECO1_BLOCK)/settings.tcl > $(ECO1_CONES_BAD)/settings.tcl
+	! cmp -s $(ECO1_BLOCK)/settings.tcl $(ECO1_CONES_BAD)/settings.tcl
+	! $(call eco1_cones,$(ECO1_CONES_BAD)/settings.tcl,$(ECO1_CONES_BAD)/cones.tsv) > $(ECO1_CONES_BAD)/check.log
+	grep "FAIL" $(ECO1_CONES_BAD)/check.log
+	grep -q "^eco cones: FAIL 1 cones differ outside the listed registers, such as \['u_apb.rdata_reg\[1\]" \
+	    $(ECO1_CONES_BAD)/check.log
+	test ! -e $(ECO1_CONES_BAD)/cones.tsv
+
+eco1-cones: $(ECO1_CONES)
+
+endif
+
+.PHONY: eco1-cones eco1-cones-bad
+
+# ==============================================================================
+# Layout of the ECO
+# ==============================================================================
+
+# Each stage saves its database under the ECO's folder. The first reads the
+# released final layout, which is not built again here while its sums match.
+ECO1_START   := $(FLOW_DIR)/6_final.odb
+ECO1_RUN     := FLOW_DIR=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) $(PNR_RUN)
+ECO1_LIB     := $(LAYOUT_LIB) flow/lib/corners.tcl $(ECO1_BLOCK)/settings.tcl $(ECO1_BLOCK)/eco_steps.tcl
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+$(FLOW_DIR)/reports/scan_chains.rpt: $(FLOW_DIR)/4_place.odb
+
+INPUTS_eco1_edit   := $(ECO1_START) $(FLOW_DIR)/reports/scan_chains.rpt $(ECO1_CONES) $(ECO1_LIB) \
+                      $(ECO1_BLOCK)/edit.tcl $(BLOCK)/settings/cts.tcl $(FUNC_SDC)
+INPUTS_eco1_route  := $(ECO1_FLOW)/6_eco1_edit.odb $(ECO1_LIB) $(ECO1_BLOCK)/route.tcl $(BLOCK)/settings/route.tcl \
+                      $(FUNC_SDC)
+INPUTS_eco1_repair := $(ECO1_FLOW)/6_eco1_route.odb $(ECO1_LIB) $(ECO1_BLOCK)/repair.tcl $(BLOCK)/settings/eco.tcl \
+                      $(FUNC_SDC) $(SHIFT_SDC)
+
+# Cones copied in, dead cells removed, the new cells placed and repaired
+# on the placement forecast at the margins of the tree stage
+$(ECO1_FLOW)/6_eco1_edit.odb: $(ECO1_DIR)/eco1_edit.sum
+	FLOW_STAGE=cts ECO_START=$(ECO1_START) ECO_CONES=$(ECO1_CONES) \
+	    $(ECO1_RUN) $(ECO1_FLOW)/edit.log $(ECO1_BLOCK)/edit.tcl > /dev/null
+	@grep -h "^eco edit:" $(ECO1_FLOW)/edit.log | grep -v "clocked by"
+	@head -3 $(ECO1_FLOW)/reports/6_eco1_edit.rpt
+
+$(ECO1_FLOW)/6_eco1_route.odb: $(ECO1_DIR)/eco1_route.sum
+	FLOW_STAGE=route $(ECO1_RUN) $(ECO1_FLOW)/route.log $(ECO1_BLOCK)/route.tcl > /dev/null
+	@grep -h "^eco route:\|DRT-0199" $(ECO1_FLOW)/route.log | tail -2
+
+$(ECO1_FLOW)/6_eco.odb: $(ECO1_DIR)/eco1_repair.sum
+	FLOW_STAGE=eco $(ECO1_RUN) $(ECO1_FLOW)/repair.log $(ECO1_BLOCK)/repair.tcl > /dev/null
+	@grep -h "^eco repair:" $(ECO1_FLOW)/repair.log
+	@head -3 $(ECO1_FLOW)/reports/6_eco.rpt
+
+# Fill, final files and GDS by the released finish stage in the ECO's
+# folder. Its database is given as old, so that this call never looks at
+# the stages before it there.
+eco1-finish: $(ECO1_FLOW)/6_eco.odb
+	$(MAKE) --no-print-directory finish FLOW_DIR=$(ECO1_FLOW) -o $(ECO1_FLOW)/6_eco.odb
+
+eco1-edit: $(ECO1_FLOW)/6_eco1_edit.odb
+eco1-route: $(ECO1_FLOW)/6_eco1_route.odb
+eco1-repair: $(ECO1_FLOW)/6_eco.odb
+
+endif
+
+.PHONY: eco1-edit eco1-route eco1-repair eco1-finish
+
+# ==============================================================================
+# Frozen layout
+# ==============================================================================
+
+# The except list of sign-off's frozen layout table follows the cell names
+# of the ECO's stages, so it is generated into a committed file that the
+# configuration includes
+ECO1_FROZEN  := signoff/$(ECO1).frozen.toml
+ECO1_CHANGES := $(ECO1_FLOW)/reports/eco1_edit_cells.tsv $(ECO1_FLOW)/reports/eco1_repair_cells.tsv
+ECO1_KEEP    := ports pins pin_order outline placement clock_tree
+ECO1_PREFIX   = $(shell echo 'source $(ECO1_BLOCK)/settings.tcl; puts $$::eco(prefix)' | tclsh)
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+eco1-frozen: $(ECO1_FLOW)/6_eco.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --changes $(ECO1_CHANGES) --prefix $(ECO1_PREFIX) \
+	    --start $(FLOW_DIR)/6_final.def --keep $(ECO1_KEEP) --output $(ECO1_FROZEN)
+
+endif
+
+.PHONY: eco1-frozen
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+# The ECO's region of the final layout, with every added cell highlighted
+ECO1_PICTURE := $(ECO1_FLOW)/eco1_region.png
+ECO1_MARKED   = $(ECO1_PREFIX)* u_rt_select.refresh_pointer*
+
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+eco1-picture: eco1-finish
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO1_FLOW)/6_final.def \
+	    -rd png=$(ECO1_PICTURE) -rd width=$(PICTURE_WIDTH) -rd window=highlight -rd highlight="$(ECO1_MARKED)" \
+	    -rd lefs="$$(echo 'source $(TECH); puts [concat $$::tech(lef_tech) $$::tech(lef_cells) $$::tech(lef_macros)]' | tclsh)" \
+	    > $(ECO1_FLOW)/picture.log 2>&1 || (grep -v "^Warning" $(ECO1_FLOW)/picture.log | tail -20; exit 1)
+	@grep -h "^picture: wrote\|^picture: .* highlighted" $(ECO1_FLOW)/picture.log
+
+endif
+
+.PHONY: eco1-picture
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+# The ECO's final netlist traced and shifted against its own chain report
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
+eco1-check-scan: eco1-finish
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO1_FLOW)/6_final.v \
+	    SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt SCAN_DIR=$(CHECK_DIR)/scan_eco1
+
+endif
+
+.PHONY: eco1-check-scan
