@@ -149,12 +149,13 @@ views: $(VIEW_INPUTS)
 VIEW_COMMITTED ?= views
 VIEW_CONFIG    ?= signoff/$(TOP).toml
 VIEW_TABLE     ?= doc/integration_timing.rst
+VIEW_TITLE     ?= 5.1 Port timing of the models
 
 views-commit: views
 	@mkdir -p $(VIEW_COMMITTED)
 	cp $(addprefix $(VIEW_DIR)/,$(VIEW_SHARED)) $(VIEW_COMMITTED)/
 	python3 scripts/views_budget.py --views $(VIEW_DIR) --top $(TOP) --sdc $(FUNC_SDC) \
-	    --config $(VIEW_CONFIG) --rst $(VIEW_TABLE)
+	    --config $(VIEW_CONFIG) --rst $(VIEW_TABLE) --title "$(VIEW_TITLE)"
 	$(MAKE) --no-print-directory check-views
 
 .PHONY: views views-commit

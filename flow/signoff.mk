@@ -5,22 +5,36 @@
 
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 
-# Every stage to GDS and the views, the sign-off command with its figures
-# recorded in runs/signoff.csv, then every own check. Each step runs even
-# when an earlier one fails, so that one run shows every miss, and the
-# target fails if any step did.
+# Both releases to GDS and their views, 1.0 first and then the ECO on its
+# final database, the sign-off command on each configuration with its
+# figures recorded in runs/signoff.csv, then every own check on both
+# databases. Each step runs even when an earlier one fails, so that one run
+# shows every miss, and the target fails if any step did.
+SIGNOFF_STEPS = \
+    "signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT)" \
+    "signoff run signoff/$(ECO1).toml -j $(THREADS) --record --out $(ECO1_SIGNOFF_OUT)" \
+    "$(MAKE) --no-print-directory gate" \
+    "$(MAKE) --no-print-directory check-floorplan" \
+    "$(MAKE) --no-print-directory figures" \
+    "$(MAKE) --no-print-directory check-scan" \
+    "$(MAKE) --no-print-directory check-xreset" \
+    "$(MAKE) --no-print-directory check-rc" \
+    "$(MAKE) --no-print-directory check-views" \
+    "$(MAKE) --no-print-directory check-margins MARGIN_FINAL=$(SIGNOFF_OUT)/report.json" \
+    "$(MAKE) --no-print-directory eco1-equiv" \
+    "$(MAKE) --no-print-directory eco1-check-floorplan" \
+    "$(MAKE) --no-print-directory eco1-figures" \
+    "$(MAKE) --no-print-directory eco1-check-scan" \
+    "$(MAKE) --no-print-directory eco1-check-xreset" \
+    "$(MAKE) --no-print-directory eco1-check-rc" \
+    "$(MAKE) --no-print-directory eco1-check-views" \
+    "$(MAKE) --no-print-directory eco1-check-margins"
+
 signoff:
 	$(MAKE) --no-print-directory finish views
+	$(MAKE) --no-print-directory eco1-finish eco1-views
 	@failed=""; \
-	for step in "signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT)" \
-	            "$(MAKE) --no-print-directory gate" \
-	            "$(MAKE) --no-print-directory check-floorplan" \
-	            "$(MAKE) --no-print-directory figures" \
-	            "$(MAKE) --no-print-directory check-scan" \
-	            "$(MAKE) --no-print-directory check-xreset" \
-	            "$(MAKE) --no-print-directory check-rc" \
-	            "$(MAKE) --no-print-directory check-views" \
-	            "$(MAKE) --no-print-directory check-margins MARGIN_FINAL=$(SIGNOFF_OUT)/report.json"; do \
+	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
 	done; \

@@ -150,6 +150,20 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# make eco1-views-commit copies the abstract and the timing models of 1.1
+# from the build, beside those of 1.0
+[[rebuilt]]
+committed = "views/chonburi_sch_eco1/*.lef"
+built     = "build/eco1/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/chonburi_sch_eco1/*.lib"
+built     = "build/eco1/flow/views/*.lib"
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
