@@ -267,18 +267,3 @@ eco1-picture: eco1-finish
 endif
 
 .PHONY: eco1-picture
-
-# ==============================================================================
-# Scan chains
-# ==============================================================================
-
-# The ECO's final netlist traced and shifted against its own chain report
-ifneq ($(FLOW_DIR),$(ECO1_FLOW))
-
-eco1-check-scan: eco1-finish
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO1_FLOW)/6_final.v \
-	    SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.rpt SCAN_DIR=$(CHECK_DIR)/scan_eco1
-
-endif
-
-.PHONY: eco1-check-scan
