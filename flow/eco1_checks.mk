@@ -22,13 +22,19 @@ eco1-equiv: $(ECO1_FINAL).odb $(ECO1_NETLIST)
 # Own checks
 # ==============================================================================
 
+# Both on the ECO's last database before fill. The repairs of 1.0's later
+# stages left cells in the bus band, which 1.0 judged at placement, so the
+# band is judged on the cells that the ECO added or moved.
+ECO1_PLACED := $(ECO1_FLOW)/6_eco.def
+
 eco1-check-floorplan:
-	test -f $(ECO1_FINAL).def
-	python3 scripts/floorplan_check.py --netlist $(ECO1_NETLIST) --placed $(ECO1_FINAL).def --lef $(LEFS)
+	test -f $(ECO1_PLACED)
+	python3 scripts/floorplan_check.py --netlist $(ECO1_NETLIST) --placed $(ECO1_PLACED) --lef $(LEFS) \
+	    --released $(FLOW_DIR)/6_eco.def
 
 eco1-figures:
-	test -f $(ECO1_FINAL).def
-	python3 scripts/layout_figures.py --def $(ECO1_FINAL).def --lef $(LEFS) --max-slvt 32
+	test -f $(ECO1_PLACED)
+	python3 scripts/layout_figures.py --def $(ECO1_PLACED) --lef $(LEFS) --max-slvt 32
 
 eco1-check-scan:
 	test -f $(ECO1_FINAL).v

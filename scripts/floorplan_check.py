@@ -202,10 +202,11 @@ def check_pins(check, design):
                        "bus pins on the %s edge are %.3f um apart on %s" % (side, min(gaps) if gaps else 0, layer))
 
 
-def check_band(check, design, sizes, band_height, stage_width):
+def check_band(check, design, sizes, band_height, stage_width, released=None):
     core = design["core"]
     bottom = core[1] + round((core[3] - band_height - core[1]) / 0.27 + 0.5) * 0.27
     misplaced = []
+    kept = 0
     for name, (master, x, y, orient) in design["components"].items():
         if y is None or y + sizes[master][1] <= bottom + 1e-3 or master.startswith("fakeram"):
             continue
@@ -213,7 +214,12 @@ def check_band(check, design, sizes, band_height, stage_width):
             continue
         if re.match(r"(BUF|INV|TAPCELL|TIE)", master):
             continue
+        if released is not None and released.get(name) == (master, x, y, orient):
+            kept += 1
+            continue
         misplaced.append(unescape(name))
+    if released is not None:
+        print("band: %d logic cells of the released layout stand in the bus band where it placed them" % kept)
     check.hold(not misplaced, "%d logic cells in the bus band, such as %s" % (len(misplaced), misplaced[:3]))
 
 
@@ -304,6 +310,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--settings", default="flow/chonburi_sch", help="folder of the block's flow files")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--released", help="DEF of a released layout whose cells in the bus band an ECO keeps")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -314,7 +321,8 @@ def main():
     check_outline(check, design, arguments.netlist, sizes)
     check_macros(check, design, sizes, float(settings["macro_halo"]))
     check_pins(check, design)
-    check_band(check, design, sizes, float(settings["band_height"]), float(settings["stage_width"]))
+    released = read_def(arguments.released)["components"] if arguments.released else None
+    check_band(check, design, sizes, float(settings["band_height"]), float(settings["stage_width"]), released)
     lengths = check_chains(check, design)
 
     for fault in check.faults:
