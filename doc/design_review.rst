@@ -234,7 +234,13 @@ below. Each test named there belongs to the testbench of release 1.1.
      - ``ID`` reads 0x5343_4802 in release 1.1.
      - ``apb`` (reads ``ID``)
 
-None of the runs named in this section has been made yet on release 1.1 or,
-for ECO-3, on the 1.0 RTL. Their figures, among them the wait of the
-starvation phase and the count of copies of the ``apb`` run, will be
-recorded with the runs.
+The runs were made with the ECO's testbench (run 18). The starvation phase
+printed a wait of 64 intervals on release 1.1 against the bound of 83, and
+110 intervals on the 1.0 RTL, where the testbench fails it
+(``make eco1-before``). Two RTL copies whose pointer also moves on table
+commands, or in every AUX slot, fail the phase (``make eco1-bench-bad``). The
+``apb`` run held at most 40 reference copies at once, of its limit of 48, on
+both the 1.0 and the 1.1 sources, and read ``ID`` as 0x5343_4802 on 1.1. The
+phase does not build the exact case of ECO-2, in which two copies differ only
+in the pointer, so the need for the pointer comparison was not shown by a
+run.

@@ -483,8 +483,10 @@ interval, printed a longest refresh wait of 55 intervals on release 1.0
 run adds a starvation phase, in which the waiting class has the earliest
 deadline of every backlogged class and APB commands land on its aggregate's
 turn, and the wait is taken from the interval of that class's first
-decision. The phase has not been run yet, and its figure will be given here
-with its run.
+decision. On release 1.1 the phase printed a wait of 64 intervals (569 ns),
+and on the 1.0 RTL 110 intervals (978 ns), with the same stimulus (run 18).
+The phase sends about one command in eight intervals, so it does not reach
+the bound of 83 under the densest commands.
 
 6. Resets
 =========

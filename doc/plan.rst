@@ -892,7 +892,14 @@ the power grid and every cell outside the changed cones stay where 1.0
 placed them. Setup at the slow corner and hold at the fast corner must stay
 at or above 0 with the uncertainties, on-chip variation and derates of
 section 2.1. The stage margins are not derived again, so the final WNS of the
-ECO is judged against the final stage of 1.0.
+ECO is judged against the final stage of 1.0, whose setup slack was 16.0 ps
+at its 5 ps margin, so the ECO must reach 11.0 ps at sign-off.
+
+The ECO of run 18 added 813 cells and removed 83. The copied cones took 439
+cells and the pointer six flops, as expected, but repair added 368 buffers,
+most of them to shield released nets from the new loads, because the
+released cells were held at their sizes and places. No multicycle path was
+taken.
 
 16. Verification
 ================
@@ -921,8 +928,9 @@ aggregate waits for a refresh and APB commands land on its turn. The phase
 prints ``refresh_wait_intervals``, counted from the interval of that class's
 first decision at the outputs, and the sign-off of 1.1 holds it to the bound
 of the interface document, section 5.4. The same phase on the 1.0 RTL must
-print a wait above that bound. None of these 1.1 runs has been made yet, so
-no figure of them is given here.
+print a wait above that bound. In run 18 the phase printed 64 intervals on
+1.1 and 110 on the 1.0 RTL, against the bound of 83, and the ``apb`` run
+held at most 40 copies at once on both releases' sources.
 
 The sign-off mutation run draws 30 faults over the whole RTL and 20 in its
 control logic, and the testbench catches 29 of the 30 and 19 of the 20 (run
