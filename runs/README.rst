@@ -233,12 +233,38 @@ record of the run describes.
      - 0
      - 22374
      - `r17_release.rst <r17_release.rst>`_
+   * - 18
+     - 6a96004
+     - ECO
+     - +17.5
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - 22439
+     - `r18_eco.rst <r18_eco.rst>`_
+   * - 19
+     - 5dbeda9
+     - GDS, ECO
+     - +16.0, +17.5
+     - 0
+     - +12.5, +12.5
+     - 41, \-
+     - 0
+     - 22374, 22439
+     - `r19_release.rst <r19_release.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
 routed cells without fill. TNS stayed at 0 in every run. The overflow of
 runs 7 to 9 lies at single gcell edges on M2 and M3, each with free tracks
 left, and the router ended every run with no violation.
+
+Runs 18 and 19 give the ECO's figures after its repair step (``6_eco`` in
+``build/eco1/flow``), and run 19 the 1.0 figures first. The ECO routes only
+the nets that it touched, so it has no overflow figure of its own: its
+incremental global route reported 440 congested gcells, and the detailed
+router ended with no violation.
 
 The overflow and area of run 10 were not kept, since run 11 rebuilt the
 stages in the same folder before they were read.
