@@ -63,6 +63,11 @@ equiv: $(FLOW_DIR)/4_place.odb $(NETLIST)
 
 .PHONY: equiv
 
+# A mutant's netlist against its own sources and then against the released
+# ones (tools/mutant_equiv.sh). Words: folder, top, kind (function or block),
+# time budget in seconds, sources.
+mutant_equiv = sh tools/mutant_equiv.sh $(TECH) $(1) $(2) $(3) $(4) $(5)
+
 # ==============================================================================
 # Simulation
 # ==============================================================================
