@@ -4,8 +4,8 @@
 # Proofs of a mutant copy against the released sources
 # ==============================================================================
 
-# Words: platform file, folder, top, kind (function or block), time budget
-# in seconds, then the sources, which the folder holds under released/ and
+# Words: platform file, folder, top, kind (function, unit or block), time
+# budget in seconds, then the sources, which the folder holds under released/ and
 # mutant/. The mutant's netlist is proved against its own sources first, so
 # that the second proof speaks for the mutant and not for synthesis. The
 # exit code is the second proof's, or 6 if the first did not pass.
@@ -17,6 +17,10 @@ top=$3
 kind=$4
 budget=$5
 shift 5
+case $kind in
+    function|unit|block) ;;
+    *) echo "mutant_equiv.sh: unknown kind $kind"; exit 5 ;;
+esac
 
 libs=$(tclsh <<TCL
 source $platform
@@ -60,29 +64,37 @@ budget_wall_s: $budget
 JOB
 }
 
-# A function is compared register by register. A block has registers that
-# differ by design, so its second proof compares ports after the resets.
-# Three clocks need the control rule off, and functional mode holds the
-# scan controls low.
-block_lines() {
-    cat >> $1/job.yaml <<JOB
-mode: $2
+# A function is compared register by register. A unit (one clock clk, reset
+# rst high) or the block has registers that differ by design, so its second
+# proof compares ports after the reset. At the block three clocks need the
+# control rule off, and functional mode holds the scan controls low.
+sequential() {
+    echo "mode: $2" >> $1/job.yaml
+    if [ "$kind" = unit ]; then
+        echo "clock: ['clk']" >> $1/job.yaml
+    else
+        cat >> $1/job.yaml <<JOB
 clock: ['clk_core', 'clk_fabric', 'clk_apb']
 constants: {scan_en: 0, scan_mode: 0}
 control_rule: off
 JOB
+    fi
 }
 
 job check ref_mutant.v
 job proof ref_released.v
-if [ "$kind" = block ]; then
-    block_lines check replace
-    block_lines proof reset
-    cat >> proof/job.yaml <<JOB
-reset: {rst_core_n: 0, rst_apb_n: 0, rst_fabric_n: 0}
-reset_cycles: 4
-JOB
-fi
+case $kind in
+    unit)
+        sequential check replace
+        sequential proof reset
+        printf 'reset: {rst: 1}\nreset_cycles: 1\n' >> proof/job.yaml
+        ;;
+    block)
+        sequential check replace
+        sequential proof reset
+        printf 'reset: {rst_core_n: 0, rst_apb_n: 0, rst_fabric_n: 0}\nreset_cycles: 4\n' >> proof/job.yaml
+        ;;
+esac
 
 # Proofs
 prove() {
