@@ -1,0 +1,50 @@
+# ==============================================================================
+# mutants.mk
+# Equivalence proofs of the surviving mutants
+# ==============================================================================
+
+MUTANT_DIR := build/mutants
+
+# Released sources of each release: 1.0 in rtl/, 1.1 in the ECO's copy
+MUTANT_SOURCE_1.0 := .
+MUTANT_SOURCE_1.1 := $(ECO1_SRC)
+
+# ==============================================================================
+# Copies
+# ==============================================================================
+
+# The sweep bound functions cut from the engine into the wrapper's include
+# file, released and changed by a sed file. Words: folder, source folder,
+# sed file.
+sweep_bound_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
+    sed -n '/Sweep bounds/,/writes_class_rows/{/writes_class_rows/!p}' $(2)/rtl/sch_decide.sv \
+        > $(1)/released/sweep_bound.svh && \
+    test $$(grep -c "^  endfunction" $(1)/released/sweep_bound.svh) -eq 3 && \
+    cp $(2)/rtl/sch_pkg.sv tests/mutants/sweep_bound_check.sv $(1)/released/ && \
+    cp $(1)/released/* $(1)/mutant/ && \
+    sed -i -f tests/cases/$(3).sed $(1)/mutant/sweep_bound.svh && \
+    test $$(diff $(1)/released/sweep_bound.svh $(1)/mutant/sweep_bound.svh | grep -c '^>') -eq 2
+
+# ==============================================================================
+# Proofs
+# ==============================================================================
+
+# Words: release, sed file
+sweep_bound_proof = $(call sweep_bound_copy,$(MUTANT_DIR)/$(1)/$(2),$(MUTANT_SOURCE_$(1)),$(2)) && \
+    $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2),sweep_bound_check,function,120,sch_pkg.sv sweep_bound_check.sv)
+
+# The sweep bound in both releases, each of which must be proven
+mutant-proofs: $(TECH) $(ECO1_SRC)/applied
+	$(call sweep_bound_proof,1.0,mutant_sweep_bound)
+	$(call sweep_bound_proof,1.1,mutant_sweep_bound)
+
+# The same proofs on mutants that change an output, which the checker must
+# refuse with a difference. Words: log, proof.
+mutant_refused = { $(2); } > $(1); status=$$?; cat $(1); test $$status -eq 1 && \
+    grep -q "^mutant check: EQUIVALENT" $(1) && grep -q "^mutant proof: NOT-EQUIVALENT (exit 1)" $(1)
+
+mutant-proofs-bad: $(TECH) $(ECO1_SRC)/applied
+	@mkdir -p $(MUTANT_DIR)
+	$(call mutant_refused,$(MUTANT_DIR)/sweep_bound_bad.log,$(call sweep_bound_proof,1.0,mutant_sweep_bound_bad))
+
+.PHONY: mutant-proofs mutant-proofs-bad
