@@ -25,6 +25,14 @@ sweep_bound_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
     sed -i -f tests/cases/$(3).sed $(1)/mutant/sweep_bound.svh && \
     test $$(diff $(1)/released/sweep_bound.svh $(1)/mutant/sweep_bound.svh | grep -c '^>') -eq 2
 
+# The core registers in the index wrapper, released and with sch_cfg.sv
+# changed by a sed file. Words: folder, source folder, sed file.
+command_index_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
+    cp $(addprefix $(2)/rtl/,sch_pkg.sv sch_sync.sv sch_cfg.sv) tests/mutants/command_index_check.sv $(1)/released/ && \
+    cp $(1)/released/* $(1)/mutant/ && \
+    sed -i -f tests/cases/$(3).sed $(1)/mutant/sch_cfg.sv && \
+    ! cmp -s $(1)/released/sch_cfg.sv $(1)/mutant/sch_cfg.sv
+
 # ==============================================================================
 # Proofs
 # ==============================================================================
@@ -33,10 +41,16 @@ sweep_bound_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
 sweep_bound_proof = $(call sweep_bound_copy,$(MUTANT_DIR)/$(1)/$(2),$(MUTANT_SOURCE_$(1)),$(2)) && \
     $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2),sweep_bound_check,function,120,sch_pkg.sv sweep_bound_check.sv)
 
-# The sweep bound in both releases, each of which must be proven
+command_index_proof = $(call command_index_copy,$(MUTANT_DIR)/$(1)/$(2),$(MUTANT_SOURCE_$(1)),$(2)) && \
+    $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2),command_index_check,unit,300,sch_pkg.sv sch_sync.sv sch_cfg.sv command_index_check.sv)
+
+# The sweep bound in both releases, and the TIME decode's command index at
+# the core registers, each of which must be proven
 mutant-proofs: $(TECH) $(ECO1_SRC)/applied
 	$(call sweep_bound_proof,1.0,mutant_sweep_bound)
 	$(call sweep_bound_proof,1.1,mutant_sweep_bound)
+	$(call command_index_proof,1.0,mutant_time_decode)
+	$(call command_index_proof,1.1,mutant_time_decode)
 
 # The same proofs on mutants that change an output, which the checker must
 # refuse with a difference. Words: log, proof.
@@ -46,5 +60,6 @@ mutant_refused = { $(2); } > $(1); status=$$?; cat $(1); test $$status -eq 1 && 
 mutant-proofs-bad: $(TECH) $(ECO1_SRC)/applied
 	@mkdir -p $(MUTANT_DIR)
 	$(call mutant_refused,$(MUTANT_DIR)/sweep_bound_bad.log,$(call sweep_bound_proof,1.0,mutant_sweep_bound_bad))
+	$(call mutant_refused,$(MUTANT_DIR)/time_decode_bad.log,$(call command_index_proof,1.0,mutant_time_decode_bad))
 
 .PHONY: mutant-proofs mutant-proofs-bad
