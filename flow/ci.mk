@@ -55,13 +55,15 @@ gate-bad: $(FLOW_DIR)/4_place.odb
 
 CI_SIGNOFF ?= build/signoff-ci
 
-# Sources, bench, coverage and mutants of both releases, the flow to
-# placement, its checks and the early sign-off run, stopping at the first
-# failure. The equivalence proof is the longest step, so it runs last.
+# Sources, bench, coverage and mutants of both releases, the proofs of the
+# surviving mutants, the flow to placement, its checks and the early
+# sign-off run, stopping at the first failure. The equivalence proof is the
+# longest step, so it runs last.
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)-$(ECO1)
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad
 	$(MAKE) --no-print-directory synth floorplan pdn place
 	$(MAKE) --no-print-directory gate gate-bad
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
