@@ -4,6 +4,7 @@
 # ==============================================================================
 
 MUTANT_DIR := build/mutants
+MUTANT_RAM := rtl/sch_sram_256x128.sv rtl/sch_sram_64x256.sv
 
 # Released sources of each release: 1.0 in rtl/, 1.1 in the ECO's copy
 MUTANT_SOURCE_1.0 := .
@@ -33,6 +34,19 @@ command_index_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
     sed -i -f tests/cases/$(3).sed $(1)/mutant/sch_cfg.sv && \
     ! cmp -s $(1)/released/sch_cfg.sv $(1)/mutant/sch_cfg.sv
 
+# The whole RTL with the macro pins held at 0 while unused, released and
+# with sch_cfg.sv changed by a sed file. Words: folder, source folder, sed
+# file.
+time_decode_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
+    cp -r $(2)/rtl $(1)/released/ && \
+    sed -i -f tests/cases/mutant_ram_pins.sed $(addprefix $(1)/released/,$(MUTANT_RAM)) && \
+    for file in $(MUTANT_RAM); do \
+        test $$(diff $(2)/$$file $(1)/released/$$file | grep -c '^>') -eq 3 || exit 1; \
+    done && \
+    cp -r $(1)/released/rtl $(1)/mutant/ && \
+    sed -i -f tests/cases/$(3).sed $(1)/mutant/rtl/sch_cfg.sv && \
+    ! cmp -s $(1)/released/rtl/sch_cfg.sv $(1)/mutant/rtl/sch_cfg.sv
+
 # ==============================================================================
 # Proofs
 # ==============================================================================
@@ -43,6 +57,9 @@ sweep_bound_proof = $(call sweep_bound_copy,$(MUTANT_DIR)/$(1)/$(2),$(MUTANT_SOU
 
 command_index_proof = $(call command_index_copy,$(MUTANT_DIR)/$(1)/$(2),$(MUTANT_SOURCE_$(1)),$(2)) && \
     $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2),command_index_check,unit,300,sch_pkg.sv sch_sync.sv sch_cfg.sv command_index_check.sv)
+
+time_decode_proof = $(call time_decode_copy,$(MUTANT_DIR)/$(1)/$(2)_block,$(MUTANT_SOURCE_$(1)),$(2)) && \
+    $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2)_block,$(TOP),block,900,$(RTL_FILES))
 
 # The sweep bound in both releases, and the TIME decode's command index at
 # the core registers, each of which must be proven
@@ -62,4 +79,10 @@ mutant-proofs-bad: $(TECH) $(ECO1_SRC)/applied
 	$(call mutant_refused,$(MUTANT_DIR)/sweep_bound_bad.log,$(call sweep_bound_proof,1.0,mutant_sweep_bound_bad))
 	$(call mutant_refused,$(MUTANT_DIR)/time_decode_bad.log,$(call command_index_proof,1.0,mutant_time_decode_bad))
 
-.PHONY: mutant-proofs mutant-proofs-bad
+# The TIME decode at the block's ports, with the macro pins held at 0 while
+# unused. The proof ends undecided within its budget and fails, so it stays
+# out of mutant-proofs and the integration run.
+mutant-block-proof: $(TECH)
+	$(call time_decode_proof,1.0,mutant_time_decode)
+
+.PHONY: mutant-proofs mutant-proofs-bad mutant-block-proof
