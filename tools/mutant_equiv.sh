@@ -5,10 +5,11 @@
 # ==============================================================================
 
 # Words: platform file, folder, top, kind (function, unit or block), time
-# budget in seconds, then the sources, which the folder holds under released/ and
-# mutant/. The mutant's netlist is proved against its own sources first, so
-# that the second proof speaks for the mutant and not for synthesis. The
-# exit code is the second proof's, or 6 if the first did not pass.
+# budget in seconds, then the sources, which the folder holds under
+# released/ and mutant/. The mutant's netlist is proved against its own
+# sources first, so that the second proof speaks for the mutant and not for
+# synthesis. The exit code is the second proof's, or 6 if the first did not
+# pass.
 set -u
 root=$(pwd)
 platform=$(realpath "$1")
