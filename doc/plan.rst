@@ -935,26 +935,44 @@ held at most 40 copies at once on both releases' sources.
 The sign-off mutation run draws 30 faults over the whole RTL and 20 in its
 control logic, and the testbench catches 29 of the 30 and 19 of the 20 (run
 13). The two survivors are given in the table below with the reason why
-neither can change an output. That reason is a reading of the RTL and is not
-proven, because the equivalence proof of the mutation run did not finish on
-a design of this size.
+neither can change an output and how far that reason is proven. Each proof
+compares a mutant copy, made from the released sources by a sed file of
+``tests/cases`` at build time, with the released sources of 1.0 and of 1.1
+(``make mutant-proofs``), and ``make mutant-proofs-bad`` shows the same
+proofs refusing a copy that does change a value. The TIME decode was also
+compared at the block's ports in 1.0 (``make mutant-block-proof``). Compared
+at the real macro pins, the mutant's index shows on an address pin of a
+disabled class-row macro, so that proof holds each macro's address and write
+data at 0 while the macro does not take them. It ended undecided within its
+budget of 900 s, so at the block's ports the TIME decode still rests on the
+reading below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 22 31 31
 
    * - Fault
      - Change
      - Why no output changes
+     - Proof
    * - Sweep bound (``sch_decide``, ``beyond_bound``)
      - Bit 26 of the difference is held at 1 in the test that the low 30
        bits are not zero.
      - The change matters only when the difference is exactly 2^30. The
        bound then returns the reference minus (or plus) 2^30, which is the
        value itself.
+     - Proven in both releases. ``bound_lag`` and ``bound_both``, cut from
+       the engine's source with the bit held at 1 in each call on
+       ``reference - value``, equal the released functions for all inputs.
+       The same bit held at 0 is refused.
    * - TIME command decode (``sch_cfg``, command index)
      - A TIME write loads the command index from its data, as an aggregate
        command would.
      - A TIME command reads and writes no memory row, so the index reaches
        only address pins whose enables are low. Every class or aggregate
        command loads the index again.
+     - Not proven at the block's ports. Proven in both releases for
+       ``sch_cfg`` after reset, where every other output is equal and the
+       index is equal whenever the last command was not a TIME write. A
+       TIME write decoded as an aggregate command is refused. That the
+       engine ignores the index after a TIME write rests on the reading.
