@@ -74,7 +74,43 @@
            grown.push_back(worlds[i].forked);
            worlds[i].forked = null;
          end
-@@ -781,6 +802,13 @@
+@@ -682,6 +703,11 @@
+   int       command_longest;
+   int       apb_last_wait;
+ 
++  // Back to back, a request made on the edge that completes a transfer
++  // starts its setup phase on that edge, with psel held high
++  bit       apb_back_to_back;
++  realtime  apb_completed;
++
+   // One server process drives every transfer, so the transfer body is
+   // elaborated once however many tasks ask for one.
+   int          request_count;
+@@ -714,10 +740,14 @@
+     apb_error_allowed = 0;
+     command_longest   = 0;
+     apb_last_wait     = 0;
++    apb_back_to_back  = 0;
++    apb_completed     = -1.0;
+     forever begin
+       int waited;
+       wait (request_count != served_count);
+-      @(posedge clk_apb);
++      if (!(apb_back_to_back && $realtime == apb_completed)) begin
++        @(posedge clk_apb);
++      end
+       apb_aborted = 0;
+       apb_psel    <= 1'b1;
+       apb_penable <= 1'b0;
+@@ -763,6 +793,7 @@
+       if (request_command) begin
+         command_complete(response_error);
+       end
++      apb_completed = $realtime;
+       served_count++;
+     end
+   end
+@@ -781,6 +812,13 @@
      end
      worlds = kept;
      worlds_merge();
@@ -90,7 +126,7 @@
    task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 0);
 --- a/tb/chonburi_sch_tests.svh
 +++ b/tb/chonburi_sch_tests.svh
-@@ -124,6 +124,257 @@
+@@ -124,6 +124,337 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -101,6 +137,22 @@
 +  localparam int FILLER_CLASS       = 0;
 +  localparam int SINK_CLASS         = 1;
 +  localparam int SINK_CLASSES       = 2;
++
++  bit stream_active;
++  bit stream_running;
++  int stream_commands;
++
++  // Class reads back to back until stream_active falls
++  task automatic read_stream();
++    stream_running   = 1;
++    apb_back_to_back = 1;
++    while (stream_active) begin
++      quiet_read(3);
++      stream_commands++;
++    end
++    apb_back_to_back = 0;
++    stream_running   = 0;
++  endtask
 +
 +  bit refresh_watch_active;
 +  bit refresh_flags[MAX_AGGREGATES];
@@ -175,7 +227,11 @@
 +  // class. Two sink classes at aggregate 0 take every decision meanwhile.
 +  // The wait runs from the interval whose search could first give W its
 +  // decision to the interval of that decision on dec_data.
-+  task automatic refresh_starvation(input int aim_ahead, output int wait_intervals);
++  //
++  // With burst set, the first wave flags aggregates 1 to N - 1 in one
++  // interval, with W already eligible, and class reads run back to back
++  // from that interval on in place of the aimed reads.
++  task automatic refresh_starvation(input int aim_ahead, input bit burst, output int wait_intervals);
 +    logic [31:0] stage[6];
 +    int          commands;
 +    int          last;
@@ -195,6 +251,14 @@
 +    pulse_resets(1, 0, 0, 40.0);
 +    wait_core_running();
 +
++    // The APB side sees the core leave reset two of its edges later, and an
++    // access in between ends with pslverr. The aimed phase keeps its timing.
++    if (burst) begin
++      repeat (4) begin
++        @(posedge clk_apb);
++      end
++    end
++
 +    // Filler and sink at aggregate 0
 +    configure_aggregate(0, 0);
 +    configure_leaf(FILLER_CLASS, slope_of(1.0), slope_of(1.0), 0, 0, 0, 1, 0);
@@ -208,28 +272,39 @@
 +    // First packet 240 intervals of service at 4 units per byte, second
 +    // packet at the slowest slope. W's first packet is 64 units longer, so
 +    // that its eligible time falls midway between two interval starts, and
-+    // its second packet takes 16 units.
++    // its second packet takes 16 units. In the burst W's first packet is
++    // 4 units longer than the others, all of which end 64 units short of an
++    // interval start.
 +    set_stage(stage, 4096, 16777215, 7680, 0, slope_of(1.0), 1, 1);
 +    for (int c = 4; c < 4 * aggregates; c++) begin
 +      if (c != waiting) begin
 +        leaf_write(c, stage);
 +      end
 +    end
-+    set_stage(stage, 4096, 1024, 7696, 0, slope_of(1.0), 1, 1);
++    set_stage(stage, 4096, 1024, burst ? 7668 : 7696, 0, slope_of(1.0), 1, 1);
 +    leaf_write(waiting, stage);
 +
 +    // W's interval comes about 253 intervals after the first enqueue and
 +    // shortly after a sweep of the last aggregate, so that no sweep finds W
-+    // within the wait
-+    qm_target[FILLER_CLASS]     = 32;
++    // within the wait. The burst comes 242 intervals after the first
++    // enqueue, one interval after the sweep of aggregate 0, so that every
++    // later sweep visits an aggregate already refreshed.
 +    qm_min_length[FILLER_CLASS] = 96;
 +    qm_max_length[FILLER_CLASS] = 96;
-+    ready_mode                  = READY_LOW;
-+    core_cycles(400);
-+    ready_mode                  = READY_HIGH;
-+    qm_target[FILLER_CLASS]     = 4;
-+    while ((core_cycle / 8 + 253) % (4 * aggregates) != (4 * last + 20) % (4 * aggregates)) begin
-+      core_cycles(8);
++    if (burst) begin
++      qm_target[FILLER_CLASS] = 0;
++      while ((core_cycle / 8 + 242) % (4 * aggregates) != 1) begin
++        core_cycles(8);
++      end
++    end else begin
++      qm_target[FILLER_CLASS] = 32;
++      ready_mode              = READY_LOW;
++      core_cycles(400);
++      ready_mode              = READY_HIGH;
++      qm_target[FILLER_CLASS] = 4;
++      while ((core_cycle / 8 + 253) % (4 * aggregates) != (4 * last + 20) % (4 * aggregates)) begin
++        core_cycles(8);
++      end
 +    end
 +
 +    // Classes start in rounds over the aggregates, so each aggregate's four
@@ -239,17 +314,42 @@
 +    for (int c = 4; c < 4 * aggregates; c++) begin
 +      qm_headless[c] = 1;
 +    end
++
++    // Burst order: the last aggregate and W first, then the first wave. The
++    // event slots start two classes in every interval, from the interval
++    // after the first events, so each first packet of the wave is shortened
++    // by the service of its delay. The filler is idle until the events are
++    // in, because a head event of its own would split a pair.
++    if (burst) begin
++      while (qm_queue[FILLER_CLASS].size() != 0 || pending_words.size() != 0 || evt_valid ||
++             primary().fifo.size() != 0) begin
++        core_cycles(8);
++      end
++      while (core_cycle % 8 != 1) begin
++        @(posedge clk_core);
++      end
++      qm_enqueue(4 * last, 7664);
++      qm_enqueue(4 * last, 1000);
++      qm_enqueue(waiting, 7668);
++      qm_enqueue(waiting, 16);
++    end
 +    for (int round = 0; round < 4; round++) begin
 +      for (int a = 1; a < last; a++) begin
-+        qm_enqueue(4 * a + round, 7680);
++        qm_enqueue(4 * a + round, (burst && round == 0) ? 7664 - 32 * ((a + 1) / 2) : 7680);
 +        qm_enqueue(4 * a + round, 1000);
-+        if (round == 0 && a == last / 4) begin
++        if (!burst && round == 0 && a == last / 4) begin
 +          qm_enqueue(4 * last, 7680);
 +          qm_enqueue(4 * last, 1000);
 +          qm_enqueue(waiting, 7696);
 +          qm_enqueue(waiting, 16);
 +        end
 +      end
++    end
++    if (burst) begin
++      while (pending_words.size() != 0 || evt_valid || primary().fifo.size() != 0) begin
++        @(posedge clk_core);
++      end
++      qm_target[FILLER_CLASS] = 4;
 +    end
 +
 +    // Every first packet decided in real time
@@ -294,15 +394,25 @@
 +    // Interval that first finds W eligible in a flagged summary, then W's
 +    // decision. Class reads run through the wait, and one is sent when
 +    // aim_ahead refreshes come before the last aggregate's turn, so that it
-+    // lands in the slot of that turn.
-+    start          = -1;
-+    decided        = -1;
-+    taken_before   = taken_words.size();
-+    turn_aggregate = last;
-+    turn_hits      = 0;
-+    commands       = 0;
++    // lands in the slot of that turn. The burst's stream starts with the
++    // burst.
++    start           = -1;
++    decided         = -1;
++    taken_before    = taken_words.size();
++    turn_aggregate  = last;
++    turn_hits       = 0;
++    commands        = 0;
++    stream_commands = 0;
 +    while (decided < 0 && primary().interval < first_wave + 4 * aggregates + 40) begin
-+      if (start >= 0 && (flagged_ahead() == aim_ahead || flagged_ahead() > aim_ahead + 4)) begin
++      if (burst) begin
++        if (!stream_active && primary().interval >= first_wave) begin
++          stream_active = 1;
++          fork
++            read_stream();
++          join_none
++        end
++        @(negedge clk_core);
++      end else if (start >= 0 && (flagged_ahead() == aim_ahead || flagged_ahead() > aim_ahead + 4)) begin
 +        quiet_read(3);
 +        commands++;
 +      end else begin
@@ -310,6 +420,9 @@
 +      end
 +      if (start < 0 && primary().summary[last].refresh && !earlier(primary().now, primary().leaf[waiting].eligible)) begin
 +        start = primary().interval;
++        if (burst && flagged_ahead() != last - 1) begin
++          fail($sformatf("%0d of aggregates 1 to %0d flagged at the burst", flagged_ahead(), last - 1));
++        end
 +        for (int c = 0; c < 4 * aggregates; c++) begin
 +          if (c != waiting && primary().is_active(c) && primary().rt_enable_copy[c] &&
 +              !earlier(primary().leaf[waiting].deadline, primary().leaf[c].deadline)) begin
@@ -324,6 +437,9 @@
 +        end
 +      end
 +    end
++    stream_active = 0;
++    wait (!stream_running);
++    commands += stream_commands;
 +    refresh_watch_active = 0;
 +    turn_aggregate       = -1;
 +    $display("bench: %0d class reads during the wait, %0d in the refresh slot of aggregate %0d", commands, turn_hits, last);
@@ -348,7 +464,7 @@
    // workload: many classes, both criteria, APB commands under load
    // --------------------------------------------------------------------------
  
-@@ -385,7 +636,7 @@
+@@ -385,7 +716,7 @@
    task automatic test_apb();
      logic [31:0] value;
      logic [31:0] stage[6];
@@ -357,7 +473,7 @@
      bring_up();
  
      // Constant and status registers
-@@ -533,6 +784,15 @@
+@@ -533,6 +864,15 @@
      audit_range(16, 23);
      apb_expect(ADDR_STATUS, 32'd0);
  
@@ -365,7 +481,7 @@
 +    // reference worlds can differ in the refresh order alone
 +    begin
 +      int wait_intervals;
-+      refresh_starvation(2, wait_intervals);
++      refresh_starvation(2, 0, wait_intervals);
 +      $display("bench: refresh wait of %0d intervals under class reads", wait_intervals);
 +    end
 +    $display("bench: reference worlds at most %0d of 48", worlds_peak);
@@ -373,16 +489,16 @@
      // Core reset after a class read clears STAGE and RESULT
      audit(0, 17);
      if (primary().result[7] == '0) begin
-@@ -1211,7 +1471,7 @@
+@@ -1211,7 +1551,7 @@
      int first;
      int order_a;
      int order_b;
 -    watchdog_ns = 80000.0;
-+    watchdog_ns = 90000.0;
++    watchdog_ns = 130000.0;
      bring_up();
  
      // Filler holds the link-sharing criterion at aggregate 0
-@@ -1311,6 +1571,16 @@
+@@ -1311,6 +1651,27 @@
        fail($sformatf("only %0d summaries waited for a refresh together", primary().refresh_peak));
      end
      audit_range(0, 7);
@@ -390,10 +506,21 @@
 +    // Summaries flagged again and again ahead of the last aggregate
 +    begin
 +      int wait_intervals;
-+      refresh_starvation(2, wait_intervals);
-+      $display("FIGURE refresh_wait_intervals %0d", wait_intervals);
++      refresh_starvation(2, 0, wait_intervals);
++      $display("bench: refresh wait of %0d intervals with a class read on the last turn", wait_intervals);
 +      if (wait_intervals > REFRESH_WAIT_BOUND) begin
 +        fail($sformatf("refresh wait of %0d intervals, bound %0d", wait_intervals, REFRESH_WAIT_BOUND));
++      end
++    end
++
++    // Every other aggregate flagged at once, class reads back to back
++    begin
++      int wait_intervals;
++      refresh_starvation(0, 1, wait_intervals);
++      $display("FIGURE refresh_wait_intervals %0d", wait_intervals);
++      if (wait_intervals > REFRESH_WAIT_BOUND) begin
++        fail($sformatf("refresh wait of %0d intervals under back-to-back reads, bound %0d", wait_intervals,
++                       REFRESH_WAIT_BOUND));
 +      end
 +    end
    endtask

@@ -89,19 +89,21 @@ eco1_apb = mkdir -p $(2) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lin
     || (tail -20 $(2)/apb_build.log; exit 1); \
     $(2)/apb_build/V$(BENCH_TOP) +test=apb +period_ns=$(CORE_PERIOD) > $(2)/apb.log 2>&1
 
-# The wait must pass the bound on the 1.0 sources, and the bench must say so
+# Both waits must pass the bound on the 1.0 sources, and the bench must say so
 eco1-before: $(ECO1_BEFORE)/applied
 	-$(call eco1_eligibility,$(ECO1_BEFORE),$(ECO1_BENCH)/before_run)
 	-$(call eco1_apb,$(ECO1_BEFORE),$(ECO1_BENCH)/before_run)
 	@grep -h "FIGURE refresh_wait_intervals\|refresh wait of .* bound" $(ECO1_BENCH)/before_run/eligibility.log
 	@grep -h "reference worlds" $(ECO1_BENCH)/before_run/apb.log
 	grep -q "BENCH FAIL .*refresh wait of [0-9]* intervals, bound" $(ECO1_BENCH)/before_run/eligibility.log
+	grep -q "BENCH FAIL .*refresh wait of [0-9]* intervals under back-to-back reads, bound" \
+	    $(ECO1_BENCH)/before_run/eligibility.log
 
 # Both runs must pass on the patched sources
 eco1-after: $(ECO1_SRC)/applied
 	-$(call eco1_eligibility,$(ECO1_SRC),$(ECO1_BENCH)/after_run)
 	-$(call eco1_apb,$(ECO1_SRC),$(ECO1_BENCH)/after_run)
-	@grep -h "FIGURE refresh_wait_intervals\|refresh slot of aggregate" $(ECO1_BENCH)/after_run/eligibility.log
+	@grep -h "FIGURE refresh_wait_intervals\|refresh wait of\|refresh slot of aggregate" $(ECO1_BENCH)/after_run/eligibility.log
 	@grep -h "reference worlds" $(ECO1_BENCH)/after_run/apb.log
 	grep "^BENCH" $(ECO1_BENCH)/after_run/eligibility.log | tail -1 | grep -q "^BENCH PASS"
 	grep "^BENCH" $(ECO1_BENCH)/after_run/apb.log | tail -1 | grep -q "^BENCH PASS"
