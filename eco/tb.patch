@@ -126,7 +126,7 @@
    task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 0);
 --- a/tb/chonburi_sch_tests.svh
 +++ b/tb/chonburi_sch_tests.svh
-@@ -124,6 +124,337 @@
+@@ -124,6 +124,467 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -461,10 +461,140 @@
 +  endtask
 +
 +  // --------------------------------------------------------------------------
++  // Copies that differ in the refresh pointer alone
++  // --------------------------------------------------------------------------
++
++  // Interval k = POINTER_INTERVAL (mod 4N) is the first that a class read
++  // set up 2 to 10 cycles before D1 of k - 1 can execute in. With the
++  // pointer at 3, aggregates 5 and 10 are flagged for k and 4 for k + 1.
++  // The copy whose read executes in k refreshes 4, 5, 10 and ends at 10.
++  // Every other copy refreshes 5, 10, 4 and ends at 4, which no port shows.
++  // Aggregates 7 and 12 are then flagged together with a hidden class of
++  // the earliest deadline each, so the next decisions tell the pointers
++  // apart: 12 comes first from 10, and 7 from 4 or in release 1.0.
++  localparam int POINTER_INTERVAL = 114;
++
++  task automatic pointer_copies();
++    int          order[12];
++    int          flag_at[12];
++    int          length[12];
++    int          target;
++    int          first;
++    int          expected;
++    int          copies;
++    int          taken_before;
++    logic [31:0] stage[6];
++
++    // Classes in start order, with the interval of their aggregate's flag
++    // counted from f + 1 (below). The second classes of 3, 4, 5 and 10 stay
++    // pending through the case. The hidden classes 29 and 49 become eligible
++    // 16 units after 28 and 48 and serve 16 bytes in 16 units.
++    order   = '{28, 29, 48, 49, 12, 13, 20, 21, 40, 41, 16, 17};
++    flag_at = '{236, 236, 236, 236, 224, 0, 227, 0, 227, 0, 228, 0};
++    foreach (order[i]) begin
++      length[i] = (flag_at[i] == 0) ? 7680 : 32 * (flag_at[i] - i / 2) - 16;
++      if (order[i] == 29 || order[i] == 49) begin
++        length[i] += 4;
++        set_stage(stage, 4096, 1024, length[i], 0, slope_of(1.0), 1, 1);
++        leaf_write(order[i], stage);
++      end
++    end
++
++    stop_traffic();
++    drain();
++    pulse_resets(1, 0, 0, 40.0);
++    wait_core_running();
++    repeat (4) begin
++      @(posedge clk_apb);
++    end
++
++    // Events in from D1 of interval f. The event slots start two classes in
++    // every interval from f + 1, and a first packet of 32 * n - 16 bytes
++    // flags its aggregate n intervals after its class starts.
++    while (core_cycle % 8 != 1) begin
++      @(posedge clk_core);
++    end
++    while ((core_cycle / 8 + 228) % (4 * aggregates) != POINTER_INTERVAL) begin
++      core_cycles(8);
++    end
++    target = core_cycle / 8 + 228;
++    for (int c = 4; c < 4 * aggregates; c++) begin
++      qm_headless[c] = 1;
++    end
++    foreach (order[i]) begin
++      qm_enqueue(order[i], length[i]);
++      qm_enqueue(order[i], (order[i] == 29 || order[i] == 49) ? 16 : 1000);
++    end
++    while (pending_words.size() != 0 || evt_valid || primary().fifo.size() != 0) begin
++      @(posedge clk_core);
++    end
++    qm_target[FILLER_CLASS] = 4;
++    core_cycles(8 * 40);
++    foreach (order[i]) begin
++      if (primary().leaf[order[i]].backlog != 1) begin
++        fail($sformatf("class %0d first packet not decided", order[i]));
++      end
++    end
++    while (primary().interval < target - 12) begin
++      @(posedge clk_core);
++    end
++    for (int c = SINK_CLASS; c < SINK_CLASS + SINK_CLASSES; c++) begin
++      qm_target[c]     = 3;
++      qm_min_length[c] = 64;
++      qm_max_length[c] = 64;
++    end
++
++    // Read set up on the APB edge after this one, 2 to 10 cycles before D1
++    // of target - 1
++    while (!(core_cycle + 9 >= 8 * target - 17 && core_cycle + 9 < 8 * target - 9)) begin
++      @(posedge clk_apb);
++      if (core_cycle > 8 * target) begin
++        fail("no APB edge in the setup window of the class read");
++        break;
++      end
++    end
++    for (int a = 3; a <= 12; a++) begin
++      if (primary().summary[a].refresh) begin
++        fail($sformatf("aggregate %0d flagged at the class read", a));
++      end
++    end
++    taken_before = taken_words.size();
++    quiet_read(3);
++    while (primary().interval < target + 9) begin
++      @(posedge clk_core);
++    end
++    copies = worlds.size();
++    first  = -1;
++    while (first < 0 && primary().interval < target + 20) begin
++      @(posedge clk_core);
++      for (int n = taken_before; n < taken_words.size(); n++) begin
++        if (first < 0 && (taken_words[n][21:14] == 8'd29 || taken_words[n][21:14] == 8'd49)) begin
++          first = int'(taken_words[n][21:14]);
++        end
++      end
++    end
++    // In 1.1 the read took interval target, and only its copy is left
++    expected = (SLICE_ID == 32'h5343_4802) ? 49 : 29;
++    $display("bench: %0d copies before the hidden classes, class %0d decided first", copies, first);
++    if (first != expected) begin
++      fail($sformatf("class %0d decided first of 29 and 49, expected %0d", first, expected));
++    end
++    if (SLICE_ID == 32'h5343_4802 && (copies != 2 || primary().command_interval != target)) begin
++      fail($sformatf("%0d copies, read left in interval %0d, expected 2 and %0d", copies, primary().command_interval,
++                     target));
++    end
++    stop_traffic();
++    drain();
++    foreach (qm_headless[c]) begin
++      qm_headless[c] = 0;
++    end
++  endtask
++
++  // --------------------------------------------------------------------------
    // workload: many classes, both criteria, APB commands under load
    // --------------------------------------------------------------------------
  
-@@ -385,7 +716,7 @@
+@@ -385,7 +846,7 @@
    task automatic test_apb();
      logic [31:0] value;
      logic [31:0] stage[6];
@@ -473,7 +603,7 @@
      bring_up();
  
      // Constant and status registers
-@@ -533,6 +864,15 @@
+@@ -533,6 +994,16 @@
      audit_range(16, 23);
      apb_expect(ADDR_STATUS, 32'd0);
  
@@ -484,12 +614,13 @@
 +      refresh_starvation(2, 0, wait_intervals);
 +      $display("bench: refresh wait of %0d intervals under class reads", wait_intervals);
 +    end
++    pointer_copies();
 +    $display("bench: reference worlds at most %0d of 48", worlds_peak);
 +
      // Core reset after a class read clears STAGE and RESULT
      audit(0, 17);
      if (primary().result[7] == '0) begin
-@@ -1211,7 +1551,7 @@
+@@ -1211,7 +1682,7 @@
      int first;
      int order_a;
      int order_b;
@@ -498,7 +629,7 @@
      bring_up();
  
      // Filler holds the link-sharing criterion at aggregate 0
-@@ -1311,6 +1651,27 @@
+@@ -1311,6 +1782,27 @@
        fail($sformatf("only %0d summaries waited for a refresh together", primary().refresh_peak));
      end
      audit_range(0, 7);

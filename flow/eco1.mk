@@ -94,7 +94,7 @@ eco1-before: $(ECO1_BEFORE)/applied
 	-$(call eco1_eligibility,$(ECO1_BEFORE),$(ECO1_BENCH)/before_run)
 	-$(call eco1_apb,$(ECO1_BEFORE),$(ECO1_BENCH)/before_run)
 	@grep -h "FIGURE refresh_wait_intervals\|refresh wait of .* bound" $(ECO1_BENCH)/before_run/eligibility.log
-	@grep -h "reference worlds" $(ECO1_BENCH)/before_run/apb.log
+	@grep -h "copies before the hidden classes\|reference worlds" $(ECO1_BENCH)/before_run/apb.log
 	grep -q "BENCH FAIL .*refresh wait of [0-9]* intervals, bound" $(ECO1_BENCH)/before_run/eligibility.log
 	grep -q "BENCH FAIL .*refresh wait of [0-9]* intervals under back-to-back reads, bound" \
 	    $(ECO1_BENCH)/before_run/eligibility.log
@@ -104,14 +104,17 @@ eco1-after: $(ECO1_SRC)/applied
 	-$(call eco1_eligibility,$(ECO1_SRC),$(ECO1_BENCH)/after_run)
 	-$(call eco1_apb,$(ECO1_SRC),$(ECO1_BENCH)/after_run)
 	@grep -h "FIGURE refresh_wait_intervals\|refresh wait of\|refresh slot of aggregate" $(ECO1_BENCH)/after_run/eligibility.log
-	@grep -h "reference worlds" $(ECO1_BENCH)/after_run/apb.log
+	@grep -h "copies before the hidden classes\|reference worlds" $(ECO1_BENCH)/after_run/apb.log
 	grep "^BENCH" $(ECO1_BENCH)/after_run/eligibility.log | tail -1 | grep -q "^BENCH PASS"
 	grep "^BENCH" $(ECO1_BENCH)/after_run/apb.log | tail -1 | grep -q "^BENCH PASS"
 	! grep -q "BENCH FAIL" $(ECO1_BENCH)/after_run/eligibility.log $(ECO1_BENCH)/after_run/apb.log
 
 # Patched RTL copies whose refresh pointer also moves on table commands, or
-# in every AUX slot, which the eligibility run must refuse
+# in every AUX slot, which the eligibility run must refuse, and a model copy
+# that merges reference copies whatever their pointers, which the apb run
+# must refuse
 ECO1_BAD_CASES := eco1_pointer_on_commands eco1_pointer_every_slot
+ECO1_BAD_MODEL := eco1_merge_without_pointer
 
 eco1-bench-bad: $(ECO1_SRC)/applied
 	@for case in $(ECO1_BAD_CASES); do \
@@ -123,6 +126,14 @@ eco1-bench-bad: $(ECO1_SRC)/applied
 	    echo "$$case:"; grep -h -m 2 "BENCH FAIL" $(ECO1_BENCH)/$$case/run/eligibility.log || exit 1; \
 	    ! grep -q "^BENCH PASS" $(ECO1_BENCH)/$$case/run/eligibility.log || exit 1; \
 	done
+	@rm -rf $(ECO1_BENCH)/$(ECO1_BAD_MODEL) && mkdir -p $(ECO1_BENCH)/$(ECO1_BAD_MODEL)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/
+	sed -i -f tests/cases/$(ECO1_BAD_MODEL).sed $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/model/sch_model.sv
+	! cmp -s $(ECO1_SRC)/model/sch_model.sv $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/model/sch_model.sv
+	-$(call eco1_apb,$(ECO1_BENCH)/$(ECO1_BAD_MODEL),$(ECO1_BENCH)/$(ECO1_BAD_MODEL)/run)
+	@echo "$(ECO1_BAD_MODEL):"; grep -h -m 2 "BENCH FAIL" $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/run/apb.log
+	grep -q "BENCH FAIL .*ports differ from the model" $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/run/apb.log
+	! grep -q "^BENCH PASS" $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/run/apb.log
 
 .PHONY: eco1-before eco1-after eco1-bench-bad
 
