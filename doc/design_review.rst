@@ -215,7 +215,8 @@ below. Each test named there belongs to the testbench of release 1.1.
      - medium
      - The copies compare the pointer when they merge, and the count of
        copies that the ``apb`` run prints is measured again against 48.
-     - ``apb``, with its count recorded for 1.0 and for 1.1
+     - ``apb``, pointer case after its starvation phase, also run with a
+       model copy that merges without the pointer
    * - ECO-3
      - The hidden class of aggregate 47 has a later deadline than the
        classes decided meanwhile, so a late refresh changes no decision. A
@@ -234,13 +235,41 @@ below. Each test named there belongs to the testbench of release 1.1.
      - ``ID`` reads 0x5343_4802 in release 1.1.
      - ``apb`` (reads ``ID``)
 
-The runs were made with the ECO's testbench (run 18). The starvation phase
+The runs were made with the ECO's testbench. In run 18 the starvation phase
 printed a wait of 64 intervals on release 1.1 against the bound of 83, and
 110 intervals on the 1.0 RTL, where the testbench fails it
 (``make eco1-before``). Two RTL copies whose pointer also moves on table
 commands, or in every AUX slot, fail the phase (``make eco1-bench-bad``). The
-``apb`` run held at most 40 reference copies at once, of its limit of 48, on
-both the 1.0 and the 1.1 sources, and read ``ID`` as 0x5343_4802 on 1.1. The
-phase does not build the exact case of ECO-2, in which two copies differ only
-in the pointer, so the need for the pointer comparison was not shown by a
-run.
+``apb`` run read ``ID`` as 0x5343_4802 on 1.1. A second starvation phase
+flags every aggregate but the sink's in one interval and sends class reads
+back to back, at the densest rate of the APB crossing. Its wait is the
+bench's figure, 78 intervals on 1.1 and 116 on the 1.0 RTL, against the
+bound of 83 (``make eco1-after``, ``make eco1-before``).
+
+The ``apb`` run builds the case of ECO-2 after its starvation phase. The
+class read is set up so that the slice executes it in the first interval of
+its window, and the copy of that interval ends with the pointer at 10, while
+every later copy ends at 4. The ``apb`` run printed the results below
+(``make eco1-after`` and ``make eco1-before``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 sources
+     - 1.1 sources
+   * - Copies held before the hidden classes are decided
+     - 1
+     - 2
+   * - Hidden class decided first
+     - 29 (aggregate 7)
+     - 49 (aggregate 12)
+   * - Reference copies held at once, of 48
+     - 40
+     - 40
+
+A model copy without the pointer in its merge comparison keeps the copy
+with the pointer at 4, and the ``apb`` run fails it at the first hidden
+decision, where the slice gives class 49 and that copy class 29
+(``make eco1-bench-bad``). The case adds two copies for one class read, and
+the most held at once stays at 40, reached in an earlier step of the run.

@@ -476,17 +476,48 @@ with APB3 at 100 MHz. A queue manager that sizes its buffers or latency
 budgets from the real-time curves must add this shift, and the ``ID``
 register (section 7) tells which release applies.
 
-The shift is derived from the rules and the RTL and was not measured. The
-``eligibility`` run of the testbench, which flags all 48 summaries in one
-interval, printed a longest refresh wait of 55 intervals on release 1.0
+The shift is derived from the rules and the RTL. The ``eligibility`` run of
+the testbench, which flags all 48 summaries in one interval, printed a
+longest refresh wait of 55 intervals on release 1.0
 (``refresh_wait_intervals``, sign-off bench of run 11). In release 1.1 that
-run adds a starvation phase, in which the waiting class has the earliest
-deadline of every backlogged class and APB commands land on its aggregate's
-turn, and the wait is taken from the interval of that class's first
-decision. On release 1.1 the phase printed a wait of 64 intervals (569 ns),
-and on the 1.0 RTL 110 intervals (978 ns), with the same stimulus (run 18).
-The phase sends about one command in eight intervals, so it does not reach
-the bound of 83 under the densest commands.
+run adds two starvation phases, in which the waiting class has the earliest
+deadline of every backlogged class, and the wait is taken from the interval
+of that class's first decision. In the first, a class read lands on its
+aggregate's turn. In the second, aggregates 1 to 47 are flagged in one
+interval with the waiting class already eligible, and class reads run back
+to back, each set up on the ``clk_apb`` edge that completes the one before.
+The second gives the bench's figure. The waits are given in the table below
+(run 18 for the first, ``make eco1-after`` and ``make eco1-before`` for the
+second).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eligibility`` phase
+     - 1.0 RTL
+     - 1.1 RTL
+     - 1.1 bound
+   * - Class read on the waiting aggregate's turn
+     - 110
+     - 64 (569 ns)
+     - 83
+   * - Every other aggregate flagged at once, back-to-back class reads
+     - 116
+     - 78 (693 ns)
+     - 83
+
+The second phase stays 5 intervals under the bound for two reasons. The
+bench's sink classes take every decision at aggregate 0, so that aggregate
+is never flagged, and 46 refreshes come ahead of the waiting aggregate where
+the bound counts 47. By the loop table above, the next command executes six
+intervals later only when the first ``clk_apb`` edge after the acknowledge
+comes within about 4.4 ns. At a clock ratio of 9 to 1 that phase moves by
+two or three core cycles from one command to the next, so the loop settles
+to six, seven, seven and seven intervals, besides the interval lost when a
+command meets the sweep. Of the 78 intervals the sweep took 20 and the
+refreshes 47, which leaves 11 for the reads, where the bound assumes 14 in
+83. The bound of 83 is therefore not reached at these clock rates, and it
+stays the figure of the guarantee.
 
 6. Resets
 =========

@@ -922,15 +922,21 @@ In release 1.1 the model holds the refresh pointer, and two copies are equal
 only when their pointers are equal as well. Copies whose pointers differ can
 stay apart for the rest of a run, so the ``apb`` run's count must be measured
 again for 1.1 against the same limit of 48. The ``apb`` run also reads
-``ID``. The ``eligibility`` run of 1.1 adds a starvation phase, in which one
-class holds the earliest deadline of every backlogged class while its
-aggregate waits for a refresh and APB commands land on its turn. The phase
-prints ``refresh_wait_intervals``, counted from the interval of that class's
-first decision at the outputs, and the sign-off of 1.1 holds it to the bound
-of the interface document, section 5.4. The same phase on the 1.0 RTL must
-print a wait above that bound. In run 18 the phase printed 64 intervals on
-1.1 and 110 on the 1.0 RTL, against the bound of 83, and the ``apb`` run
-held at most 40 copies at once on both releases' sources.
+``ID``, and builds a case in which two copies differ in the pointer alone
+and the next two hidden classes are decided in the order of the slice's
+pointer. It holds two copies on the 1.1 sources and one on the 1.0 sources,
+and at most 40 copies at once on both. The ``eligibility`` run of 1.1 adds
+two starvation phases, in which one class holds the earliest deadline of
+every backlogged class while its aggregate waits for a refresh and APB
+commands take refresh slots. In the first, a class read lands on its
+aggregate's turn. In the second, every other aggregate but the sink's is
+flagged in one interval and class reads run back to back. Each phase counts
+its wait from the interval of that class's first decision at the outputs,
+and fails it above the bound of the interface document, section 5.4. The
+second phase prints ``refresh_wait_intervals``, which the sign-off of 1.1
+holds to that bound. Both phases must fail on the 1.0 RTL. The first printed
+64 intervals on 1.1 and 110 on the 1.0 RTL, and the second 78 and 116,
+against the bound of 83.
 
 The sign-off mutation run draws 30 faults over the whole RTL and 20 in its
 control logic, and the testbench catches 29 of the 30 and 19 of the 20 (run
