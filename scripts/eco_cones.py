@@ -214,13 +214,15 @@ def compare(old, new, functions, patterns):
     width = patterns // 4
     mask = (1 << width) - 1
     for seed, bias in enumerate((0.5, 0.5, 0.1, 0.9)):
-        generator = random.Random(seed)
         drawn = {}
 
+        # Each boundary net draws from its own generator, seeded by its name,
+        # so that its values do not follow the order of the simulation
         def draw(name):
             if name.startswith("const:"):
                 return mask if name.endswith("1") else 0
             if name not in drawn:
+                generator = random.Random(f"{seed} {name}")
                 bits = [generator.random() < bias for _ in range(width)]
                 drawn[name] = sum(1 << index for index, bit in enumerate(bits) if bit)
             return drawn[name]
