@@ -65,6 +65,44 @@ eco1-check-xreset-bad: $(CELL_MODELS)
 eco1-check-rc:
 	$(MAKE) --no-print-directory check-rc RC_LAYOUT=$(ECO1_FINAL).odb RC_DIR=$(ECO1_CHECKS)/rc
 
+# Every net whose wires changed against the released layout, by the stage
+# that changed its pins. A net rerouted with no pin change fails.
+ECO1_NETS_FINAL ?= $(ECO1_FINAL).def
+ECO1_NETS_DIR   ?= $(ECO1_CHECKS)/nets
+
+eco1-check-nets:
+	test -f $(ECO1_NETS_FINAL)
+	@mkdir -p $(ECO1_NETS_DIR)
+	python3 scripts/eco_nets.py --start $(FLOW_DIR)/6_final.def --stage edit=$(ECO1_FLOW)/6_eco1_edit.def \
+	    --stage route=$(ECO1_FLOW)/6_eco1_route.def --stage repair=$(ECO1_FLOW)/6_eco.def \
+	    --final $(ECO1_NETS_FINAL) --output $(ECO1_NETS_DIR)/rerouted.tsv
+
+# A copy of the final layout with one held net given a new wire, which
+# the check must refuse
+eco1-check-nets-bad:
+	@mkdir -p $(ECO1_CHECKS)/nets_bad
+	sed -f tests/cases/eco1_net_rerouted.sed $(ECO1_FINAL).def > $(ECO1_CHECKS)/nets_bad/6_final.def
+	! cmp -s $(ECO1_FINAL).def $(ECO1_CHECKS)/nets_bad/6_final.def
+	! $(MAKE) --no-print-directory eco1-check-nets ECO1_NETS_FINAL=$(ECO1_CHECKS)/nets_bad/6_final.def \
+	    ECO1_NETS_DIR=$(ECO1_CHECKS)/nets_bad > $(ECO1_CHECKS)/nets_bad/check.log 2>&1
+	grep "^eco nets: FAIL 1 nets rerouted with no pin change, such as \['net190'\]" $(ECO1_CHECKS)/nets_bad/check.log
+
+# Nets of the paths that missed the wire RC delay target in release 1.1,
+# with their estimated and extracted values, on one routed layout and the
+# extraction of its wire RC check. Words: layout, extraction, table.
+ECO1_TRACE_PATHS := flow/$(ECO1)/trace_paths.txt
+
+eco1_trace = RC_VALUES=$(RC_VALUES) TRACE_LAYOUT=$(1) TRACE_SPEF=$(2) TRACE_PATHS=$(ECO1_TRACE_PATHS) TRACE_OUT=$(3) \
+    $(PNR_RUN) $(basename $(3)).log scripts/eco_trace.tcl > /dev/null || (tail -5 $(basename $(3)).log; exit 1)
+
+eco1-trace: $(TECH)
+	test -f $(CHECK_DIR)/rc/extracted.spef -a -f $(ECO1_CHECKS)/rc/extracted.spef
+	@mkdir -p $(ECO1_CHECKS)/trace
+	$(call eco1_trace,$(FLOW_DIR)/6_final.odb,$(CHECK_DIR)/rc/extracted.spef,$(ECO1_CHECKS)/trace/release.tsv)
+	$(call eco1_trace,$(ECO1_FINAL).odb,$(ECO1_CHECKS)/rc/extracted.spef,$(ECO1_CHECKS)/trace/eco.tsv)
+	python3 scripts/eco_trace.py --release $(ECO1_CHECKS)/trace/release.tsv --eco $(ECO1_CHECKS)/trace/eco.tsv \
+	    --nets $(ECO1_NETS_DIR)/rerouted.tsv
+
 # The ECO's sign-off slack against the last stage of 1.0 and its margin
 ECO1_SIGNOFF_OUT ?= build/signoff/$(ECO1)
 
@@ -73,7 +111,7 @@ eco1-check-margins:
 	    --final $(ECO1_SIGNOFF_OUT)/report.json
 
 .PHONY: eco1-check-floorplan eco1-figures eco1-check-scan eco1-check-xreset eco1-check-xreset-bad eco1-check-rc
-.PHONY: eco1-check-margins
+.PHONY: eco1-check-margins eco1-check-nets eco1-check-nets-bad eco1-trace
 
 # ==============================================================================
 # Views
