@@ -90,7 +90,8 @@ def main():
         *quoted(removed),
     ]
     if resized:
-        lines += ["    # Released cells resized by the repairs", *quoted(resized)]
+        lines += ["    # Released drivers resized for the loads that the new cones put on their nets, in place of a buffer",
+                  *quoted(resized)]
     if moved:
         lines += ["    # Released cells moved by the repairs", *quoted(moved)]
     lines.append("]")

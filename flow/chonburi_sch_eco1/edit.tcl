@@ -434,25 +434,54 @@ lock_cells $block $before_cells
 detailed_placement
 unlock_cells $block
 
+# Released wires stay, so new cells move where their pins can be reached
+# beside them, before the repair times them there
+set moved [place_for_access $block $::added]
+puts "eco edit: [llength $moved] of [llength $::added] new cells moved for pin access"
+
 # ==============================================================================
 # Repair on placement estimates
 # ==============================================================================
 
 # The cones come as synthesis left them, far from timed, so they are
 # repaired before routing at the margins of the tree stage, which timed on
-# the same forecast. The released cells stay locked, so that only new cells
-# move or change size. Left free, 10,274 of them were resized for the same
-# slack.
+# the same forecast. Only the ECO's cells and nets, and the released nets
+# whose pins the edit changed, are open to the repair. A released net that
+# gained loads is first offered a resize of its driver, which costs less
+# area than a buffer, and is buffered only where that is not enough.
 estimate_parasitics -placement
 report_parasitic_stage 6_eco1_copied
 
+set boundary [boundary_nets $block $before_nets $prefix]
+puts "eco edit: [llength $boundary] released nets with changed pins"
+
+foreach pass {resize buffer} {
+    set pass_cells [cell_states $block]
+    hold_released $block $before_cells $before_nets $boundary $pass
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design
+    read_constraints
+    repair_timing -setup -setup_margin $::eco(setup_margin)
+    set pass_changes [cell_changes $block $pass_cells]
+    puts "eco edit: $pass pass [llength [lsearch -all -index 0 $pass_changes added]] cells added,\
+        [llength [lsearch -all -index 0 $pass_changes resized]] resized"
+}
+clear_holds $block
+
 lock_cells $block $before_cells
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
-read_constraints
-repair_timing -setup -setup_margin $::settings(setup_margin)
 detailed_placement
 unlock_cells $block
+
+# Cells that the repair added or resized move in the same way
+set changed_cells {}
+foreach entry [cell_changes $block $before_cells] {
+    lassign $entry kind name
+    if {$kind in {added resized}} {
+        lappend changed_cells [$block findInst $name]
+    }
+}
+set moved [place_for_access $block $changed_cells]
+puts "eco edit: [llength $moved] of [llength $changed_cells] new or resized cells moved for pin access"
 check_placement -verbose
 prefix_new $block $before_cells $before_nets $prefix $new_flop_names
 
@@ -468,7 +497,9 @@ foreach kind {added removed resized moved} {
 if {[llength [lsearch -all -index 0 $changes moved]]} {
     error "eco edit: released cells moved"
 }
-puts "eco edit: [llength [unroute_touched $block $before_nets]] nets touched"
+set touched [unroute_touched $block $before_nets]
+write_names $touched $::flow(reports)/eco1_edit_nets.txt
+puts "eco edit: [llength $touched] nets touched"
 
 save_stage 6_eco1_edit
 

@@ -6,38 +6,56 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/corners.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/eco_steps.tcl
 
 set ::clock_tree_built 1
 load_corner_stage 6_eco1_edit
 set block [ord::get_db_block]
 
-foreach {layer adjustment} $::settings(layer_adjustment) {
+foreach {layer adjustment} $::eco(layer_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # ------------------------------------------------------------------------------
-# Global route
+# Route
 # ------------------------------------------------------------------------------
 
-set unrouted 0
+set unrouted {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
+        lappend unrouted $net
     }
 }
-puts "eco route: $unrouted nets without wires"
+puts "eco route: [llength $unrouted] nets without wires"
 
-# The edit left its touched nets without wires. An incremental route
-# opened on the loaded database gives them new guides where their pins
-# changed, and the detailed route wires them from those.
+# Only the nets that the edit left without wires are routed. The others
+# are held as fixed special wires, which the global router counts as
+# blockages and the detailed router cannot move. Cells that the edit added
+# or resized may move away from violations that the router leaves.
+set movable {}
+set channel [open $::flow(reports)/eco1_edit_cells.tsv]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] kind name
+    if {$kind in {added resized}} {
+        dict set movable $name 1
+    }
+}
+close $channel
+set ::routed_nets {}
+foreach net $unrouted {
+    dict set ::routed_nets [$net getName] 1
+}
 
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::flow(reports)/6_eco1_congestion.rpt
+route_held $block $movable 6_eco1_route
 
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-
-detailed_route -output_drc $::flow(reports)/6_eco1_route_drc.rpt -verbose 1
+set missing {}
+foreach net $unrouted {
+    if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+        lappend missing [$net getName]
+    }
+}
+if {[llength $missing]} {
+    error "eco route: [llength $missing] nets without wires or guides, such as [lrange $missing 0 4]"
+}
 check_antennas
 save_stage 6_eco1_route

@@ -23,3 +23,29 @@ set ::eco(clock_unit)           u_rt_select.
 # nets of up to this many pins, found in this many rounds
 set ::eco(wide_net)             40
 set ::eco(place_rounds)         30
+
+# Capacity kept back in global routing, as in the released route stage.
+# The held wires are counted as blockages on top of it.
+set ::eco(layer_adjustment) {
+    M2 0.20
+    M3 0.25
+    M4 0.15
+    M5 0.25
+    M6 0.00
+    M7 0.25
+}
+
+# Rounds of routing beside the held wires, each moving the cells beside the
+# violations that the last one left
+set ::eco(route_rounds)         4
+set ::eco(route_iterations)     10
+
+# Setup margin of the ECO's repairs, in ps. Cells that move for pin access
+# afterwards, and the route beside held wires, cost the new search up to
+# 30 ps after a repair at the released margins.
+set ::eco(setup_margin)         40
+
+# Rounds of repair on extracted wires, and the setup slack in ps at which
+# they stop, above the 5 ps that the ECO may lose against 1.0's last stage
+set ::eco(repair_rounds)        3
+set ::eco(round_setup)          10
