@@ -252,9 +252,9 @@ ECO1_PREFIX   = $(shell echo 'source $(ECO1_BLOCK)/settings.tcl; puts $$::eco(pr
 
 ifneq ($(FLOW_DIR),$(ECO1_FLOW))
 
-eco1-frozen: $(ECO1_FLOW)/6_eco.odb scripts/eco_frozen.py
+eco1-frozen: eco1-finish scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --changes $(ECO1_CHANGES) --prefix $(ECO1_PREFIX) \
-	    --start $(FLOW_DIR)/6_final.def --keep $(ECO1_KEEP) --output $(ECO1_FROZEN)
+	    --start $(FLOW_DIR)/6_final.def --final $(ECO1_FLOW)/6_final.def --keep $(ECO1_KEEP) --output $(ECO1_FROZEN)
 
 endif
 

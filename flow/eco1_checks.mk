@@ -117,11 +117,11 @@ eco1-check-margins:
 # Views
 # ==============================================================================
 
-# The views of release 1.1 come from the ECO's final layout by the same
+# The views of the ECO release come from the ECO's final layout by the same
 # rules, and its abstract and models are committed beside those of 1.0.
 ECO1_VIEW_VARS = FLOW_DIR=$(ECO1_FLOW) VIEW_INPUTS= VIEW_COMMITTED=views/$(ECO1) \
     VIEW_CONFIG=$(ECO1_CONFIG) VIEW_TABLE=doc/integration_timing_$(ECO1).rst \
-    VIEW_TITLE="5.2 Port timing of the models of release 1.1"
+    VIEW_TITLE="5.2 Port timing of the models of release 1.2"
 
 eco1-views:
 	test -f $(ECO1_FINAL).odb -a -f $(ECO1_FINAL).gds

@@ -200,10 +200,10 @@ The sign-off command's notes in run 19 (chonburi_sch_eco1, verdict PASS) are lis
      - 7 points in constant functions, or in code that constants switch off, are not counted
    * - mutants
      - pass
-     - survivor 23 (all): ../../var/cache/chonburi-clean-build/eco1/src/rtl/sch_decide.sv:255: bit 26 of 'reference - value' stuck at 1 in 'difference[29:0] != '0', in the logic of u_decide.rows_w_next (Yosys's $reduce_bool, pin A, bit 26 of 30)
+     - survivor 23 (all): build/eco1/src/rtl/sch_decide.sv:255: bit 26 of 'reference - value' stuck at 1 in 'difference[29:0] != '0', in the logic of u_decide.rows_w_next (Yosys's $reduce_bool, pin A, bit 26 of 30)
    * - mutants
      - pass
-     - survivor 110 (control): ../../var/cache/chonburi-clean-build/eco1/src/rtl/sch_cfg.sv:238: the case match for 'cmd_op <= CMD_TIME_WRITE;' stuck at 0, in the logic of u_cfg.cmd_index
+     - survivor 110 (control): build/eco1/src/rtl/sch_cfg.sv:238: the case match for 'cmd_op <= CMD_TIME_WRITE;' stuck at 0, in the logic of u_cfg.cmd_index
    * - equiv
      - pass
      - compared only with scan_en = 0, scan_mode = 0
@@ -389,10 +389,10 @@ The sign-off command's notes in the release run of run 19 (chonburi_sch_eco1, ve
      - 7 points in constant functions, or in code that constants switch off, are not counted
    * - mutants
      - pass
-     - survivor 23 (all): ../../var/cache/chonburi-clean-build/eco1/src/rtl/sch_decide.sv:255: bit 26 of 'reference - value' stuck at 1 in 'difference[29:0] != '0', in the logic of u_decide.rows_w_next (Yosys's $reduce_bool, pin A, bit 26 of 30)
+     - survivor 23 (all): build/eco1/src/rtl/sch_decide.sv:255: bit 26 of 'reference - value' stuck at 1 in 'difference[29:0] != '0', in the logic of u_decide.rows_w_next (Yosys's $reduce_bool, pin A, bit 26 of 30)
    * - mutants
      - pass
-     - survivor 110 (control): ../../var/cache/chonburi-clean-build/eco1/src/rtl/sch_cfg.sv:238: the case match for 'cmd_op <= CMD_TIME_WRITE;' stuck at 0, in the logic of u_cfg.cmd_index
+     - survivor 110 (control): build/eco1/src/rtl/sch_cfg.sv:238: the case match for 'cmd_op <= CMD_TIME_WRITE;' stuck at 0, in the logic of u_cfg.cmd_index
    * - equiv
      - pass
      - compared only with scan_en = 0, scan_mode = 0

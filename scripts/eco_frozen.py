@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import re
 import sys
 
 BANNER = "# " + "=" * 78
@@ -46,6 +47,21 @@ def groups(changes, prefix):
     return registers, sorted(removed), sorted(resized), sorted(moved), len(added)
 
 
+# Place and orientation of every cell of a DEF
+def placements(path):
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    places = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) >= 3 and words[0] == "-":
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            places[words[1]] = place.groups() if place else None
+    return places
+
+
 # Names go without the database's escapes, as sign-off prints them
 def quoted(names):
     return [f'    "{name.replace(chr(92), "")}",' for name in names]
@@ -56,12 +72,15 @@ def main():
     parser.add_argument("--changes", nargs="+", required=True, help="cell lists of the ECO stages, in order")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--start", required=True, help="released layout that the ECO starts from")
+    parser.add_argument("--final", required=True, help="final layout of the ECO")
     parser.add_argument("--keep", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     try:
         registers, removed, resized, moved, added = groups(read_changes(arguments.changes), arguments.prefix)
+        start = placements(arguments.start)
+        final = placements(arguments.final)
     except (OSError, ValueError) as error:
         sys.exit(f"eco frozen: {error}")
 
@@ -89,9 +108,17 @@ def main():
         "    # Cells of the released cones that no load reads any longer, removed",
         *quoted(removed),
     ]
-    if resized:
-        lines += ["    # Released drivers resized for the loads that the new cones put on their nets, in place of a buffer",
-                  *quoted(resized)]
+    # A resize in place changes nothing that the kept items hold, and sign-off
+    # refuses an entry that matches no change, so those stay as comments
+    shifted = [name for name in resized if start.get(name) != final.get(name)]
+    in_place = [name for name in resized if name not in shifted]
+    if shifted:
+        lines += ["    # Released drivers resized for the loads that the new cones put on their nets, in place of a",
+                  "    # buffer, and moved to fit", *quoted(shifted)]
+    if in_place:
+        lines += ["    # Released drivers resized in place for the loads that the new cones put on their nets,",
+                  "    # in place of a buffer, which no kept item counts:",
+                  *[line.replace('    "', '    #   "') for line in quoted(in_place)]]
     if moved:
         lines += ["    # Released cells moved by the repairs", *quoted(moved)]
     lines.append("]")

@@ -6,6 +6,8 @@
 
 import argparse
 import json
+import os
+import re
 import sys
 
 parser = argparse.ArgumentParser()
@@ -29,7 +31,26 @@ for name, check in checks.items():
         rows.append((name, check["status"], note))
 
 
+# Paths that lead out of the checkout are given from the checkout, or from
+# the kit's and the flow's roots, so that no folder of the machine that ran
+# it shows
+BUILD = os.path.realpath("build")
+
+
+def relative(match):
+    path = match.group(0)
+    real = os.path.realpath(path)
+    if real == BUILD or real.startswith(BUILD + os.sep):
+        return "build" + real[len(BUILD):]
+    for variable in ("PDK_ROOT", "FLOW_HOME"):
+        root = os.path.realpath(os.environ.get(variable, "/nonexistent"))
+        if real.startswith(root + os.sep):
+            return f"${variable}" + real[len(root):]
+    sys.exit(f"signoff notes: a note names a path outside the checkout: {path}")
+
+
 def cell(text):
+    text = re.sub(r"(?<![\w./-])(?:\.\./|/)[^\s:'\",]+", relative, text)
     return text.replace("\n", " ").replace("`", "'")
 
 

@@ -518,6 +518,29 @@ proc index_rows {block} {
         set box [$inst getBBox]
         lappend ::row_cells([$box yMin]) [list [$box xMin] [$box xMax]]
     }
+
+    # Fence regions, such as the bus band, and placement blockages keep the
+    # ECO's cells out
+    set ::keepout {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend ::keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend ::keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc kept_out {xl yl xh yh} {
+    foreach box $::keepout {
+        lassign $box bxl byl bxh byh
+        if {$xl < $bxh && $xh > $bxl && $yl < $byh && $yh > $byl} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc site_free {y xl xh} {
@@ -566,7 +589,8 @@ proc place_for_access {block cells {force {}}} {
     index_rows $block
     set failed {}
     foreach inst $cells {
-        if {![reserve_cell $inst]} {
+        set box [$inst getBBox]
+        if {[kept_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]] || ![reserve_cell $inst]} {
             lappend failed $inst
         }
     }
@@ -584,7 +608,8 @@ proc place_for_access {block cells {force {}}} {
         foreach reach $::access(reach) {
             foreach candidate [free_sites $x0 $y0 $width $reach] {
                 lassign $candidate distance x y orient
-                if {![site_free $y $x [expr {$x + $width}]] || ($inst in $force && $distance < $::access(away))} {
+                if {![site_free $y $x [expr {$x + $width}]] || ($inst in $force && $distance < $::access(away))
+                        || [kept_out $x $y [expr {$x + $width}] [expr {$y + [[$inst getMaster] getHeight]}]]} {
                     continue
                 }
                 $inst setOrient $orient
