@@ -62,6 +62,20 @@ def placements(path):
     return places
 
 
+# Cells with a pin on a clock net of a DEF, which the clock tree item holds
+def clock_cells(path):
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no NETS section")
+    cells = set()
+    for statement in section.group(1).split(";"):
+        if "+ USE CLOCK" in statement:
+            head = statement.split("+", 1)[0]
+            cells.update(cell for cell, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if cell != "PIN")
+    return cells
+
+
 # Names go without the database's escapes, as sign-off prints them
 def quoted(names):
     return [f'    "{name.replace(chr(92), "")}",' for name in names]
@@ -81,6 +95,7 @@ def main():
         registers, removed, resized, moved, added = groups(read_changes(arguments.changes), arguments.prefix)
         start = placements(arguments.start)
         final = placements(arguments.final)
+        clocked = clock_cells(arguments.final)
     except (OSError, ValueError) as error:
         sys.exit(f"eco frozen: {error}")
 
@@ -108,10 +123,15 @@ def main():
         "    # Cells of the released cones that no load reads any longer, removed",
         *quoted(removed),
     ]
-    # A resize in place changes nothing that the kept items hold, and sign-off
-    # refuses an entry that matches no change, so those stay as comments
-    shifted = [name for name in resized if start.get(name) != final.get(name)]
-    in_place = [name for name in resized if name not in shifted]
+    # A resize in place of a logic cell changes nothing that the kept items
+    # hold, and sign-off refuses an entry that matches no change, so those
+    # stay as comments. The clock tree item holds its buffers' sizes.
+    shifted = [name for name in resized if start.get(name) != final.get(name) and name not in clocked]
+    clock = [name for name in resized if name in clocked]
+    in_place = [name for name in resized if name not in shifted and name not in clock]
+    if clock:
+        lines += ["    # Released clock buffers resized for the registers that their leaves gained, to the slew",
+                  "    # that the tree was built to", *quoted(clock)]
     if shifted:
         lines += ["    # Released drivers resized for the loads that the new cones put on their nets, in place of a",
                   "    # buffer, and moved to fit", *quoted(shifted)]

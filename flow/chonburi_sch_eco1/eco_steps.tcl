@@ -829,3 +829,62 @@ proc route_held {block movable name} {
         puts "eco route: round $round moves [dict size $cells] cells and takes the wires of $count nets"
     }
 }
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# A clock leaf that gained registers keeps the slew that the tree was built
+# to, by the smallest larger size of its released buffer that gives it.
+# Returns the resized buffers.
+set ::clock_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc repair_clock_slew {block nets limit} {
+    set resized {}
+    foreach net $nets {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> size vt]} {
+            continue
+        }
+        set slew [leaf_slew $net]
+        set start [[$driver getMaster] getName]
+        foreach larger [lrange $::clock_sizes [expr {[lsearch -exact $::clock_sizes $size] + 1}] end] {
+            if {$slew <= $limit} {
+                break
+            }
+            replace_cell [$driver getName] BUFx${larger}_ASAP7_75t_$vt
+            set slew [leaf_slew $net]
+        }
+        if {[[$driver getMaster] getName] ne $start} {
+            lappend resized [$driver getName]
+            puts [format "eco repair: %s from %s to %s, leaf slew %.1f ps" [$driver getName] $start \
+                [[$driver getMaster] getName] $slew]
+        }
+        if {$slew > $limit} {
+            error [format "eco repair: the leaf %s keeps a slew of %.1f ps, above %.1f ps" [$net getName] $slew $limit]
+        }
+    }
+    return $resized
+}

@@ -289,11 +289,30 @@ foreach inst $::added {
 }
 
 # ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+lock_cells $block $before_cells
+detailed_placement
+unlock_cells $block
+
+# Released wires stay, so new cells move where their pins can be reached
+# beside them, before the clock leaves are chosen and the repair times them
+# there
+set moved [place_for_access $block $::added]
+puts "eco edit: [llength $moved] of [llength $::added] new cells moved for pin access"
+
+# ------------------------------------------------------------------------------
 # Clock and scan of the new registers
 # ------------------------------------------------------------------------------
 
 # Each new register takes the clock leaf and scan enable of the nearest
-# register of its unit whose clock passes no clock gate
+# register of its unit whose clock passes no clock gate, where it stands
+# after legalization, so that the leaf stays short
 proc ungated {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -422,22 +441,9 @@ set channel [open $::flow(reports)/scan_chains.rpt w]
 puts $channel [join $report \n]
 close $channel
 
-# ------------------------------------------------------------------------------
-# Legalization
-# ------------------------------------------------------------------------------
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-lock_cells $block $before_cells
-detailed_placement
-unlock_cells $block
-
-# Released wires stay, so new cells move where their pins can be reached
-# beside them, before the repair times them there
-set moved [place_for_access $block $::added]
-puts "eco edit: [llength $moved] of [llength $::added] new cells moved for pin access"
+# The clock, scan enable and scan input pins need access too
+set moved [place_for_access $block $new_flops]
+puts "eco edit: [llength $moved] of [llength $new_flops] new registers moved for pin access of their clock and scan pins"
 
 # ==============================================================================
 # Repair on placement estimates

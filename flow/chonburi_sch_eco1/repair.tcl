@@ -88,6 +88,9 @@ for {set round 1} {$round <= $::eco(repair_rounds)} {incr round} {
     set round_cells [cell_states $block]
     set round_nets [net_states $block]
 
+    set resized [repair_clock_slew $block $boundary $::eco(clock_slew)]
+    puts "eco repair: round $round resizes [llength $resized] clock buffers for the slew of their leaves"
+
     foreach pass {resize buffer} {
         set pass_cells [cell_states $block]
         hold_released $block $released_cells $released_nets $boundary $pass

@@ -49,3 +49,7 @@ set ::eco(setup_margin)         40
 # they stop, above the 5 ps that the ECO may lose against 1.0's last stage
 set ::eco(repair_rounds)        3
 set ::eco(round_setup)          10
+
+# Slew in ps at the slow corner to which a clock leaf that gains registers
+# is held, the limit to which the released tree was built
+set ::eco(clock_slew)          55
