@@ -585,7 +585,7 @@ read. The register map is given in the table below.
      - ``ID``
      - RO
      - APB
-     - Constant 0x5343_4801 in release 1.0, 0x5343_4802 in release 1.1
+     - Constant 0x5343_4801 in release 1.0, 0x5343_4802 in releases 1.1 and 1.2
    * - 0x0004
      - ``STATUS``
      - RO

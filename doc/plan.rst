@@ -780,7 +780,7 @@ the flip-flop counts of the first synthesis so that the longest chain is
 within 25% of the total divided by 16. Reset synchronizer flip-flops are the
 only non-scan registers, and no chain ends on a synchronizer's first stage.
 
-In release 1.1 the six flip-flops of the refresh pointer are stitched at the
+In releases 1.1 and 1.2 the six flip-flops of the refresh pointer are stitched at the
 end of the core chain whose end lies nearest them, which the integration
 notes name in section 6. The core chains of 1.0 hold 1,089 or 1,090 flops
 there, so that chain grows to at most 1,096. The limit of 25% over the new
@@ -895,11 +895,17 @@ section 2.1. The stage margins are not derived again, so the final WNS of the
 ECO is judged against the final stage of 1.0, whose setup slack was 16.0 ps
 at its 5 ps margin, so the ECO must reach 11.0 ps at sign-off.
 
-The ECO of run 18 added 813 cells and removed 83. The copied cones took 439
-cells and the pointer six flops, as expected, but repair added 368 buffers,
-most of them to shield released nets from the new loads, because the
-released cells were held at their sizes and places. No multicycle path was
-taken.
+The ECO of run 18 (release 1.1) added 813 cells and removed 83. The copied
+cones took 439 cells and the pointer six flops, as expected, but repair
+added 368 buffers, most of them to shield released nets from the new loads,
+because the released cells were held at their sizes and places. Release 1.2
+lays the same change out again with every released wire kept. Only the
+ECO's cells and the released nets whose pins it changes are repaired, a
+released net that gains loads is offered a resize of its driver before a
+buffer, and only nets whose pins change are routed again. Its ECO (runs 20
+and 21) added 441 cells, removed 83, resized three released cells and
+rerouted 560 nets, and put no buffer on a released net. No multicycle path
+was taken in either release.
 
 16. Verification
 ================
