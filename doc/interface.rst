@@ -470,7 +470,7 @@ later by the delay. The guarantee that the slice gives is therefore each
 class's real-time service curve shifted later by the delay of the table. In
 release 1.0 the shift is 8,192 time units (569 ns, or 7.1 kB of link time at
 100 Gb/s) after one burst of promotions, and 24,448 time units (1.70 us, or
-21.2 kB) for any traffic. In release 1.1 it is 8,192 time units (569 ns)
+21.2 kB) for any traffic. In releases 1.1 and 1.2 it is 8,192 time units (569 ns)
 with no commands, and 10,624 time units (738 ns, or 9.2 kB) for any traffic
 with APB3 at 100 MHz. A queue manager that sizes its buffers or latency
 budgets from the real-time curves must add this shift, and the ``ID``

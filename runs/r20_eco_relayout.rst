@@ -130,19 +130,20 @@ from the trace above.
      - 560: 559 pins changed by the edit, 1 by the repair, none without
    * - Nets rerouted (sign-off ``frozen``)
      - 2,945
-     - R21_NETS
+     - 643
    * - Setup at SS
      - +37.1 ps
-     - R21_SETUP
+     - +34.0 ps, on the 1.0 path that limits both (the new search +11.2 ps
+       at the ECO's last stage)
    * - Hold at FF
      - +11.7 ps
-     - R21_HOLD
+     - +11.7 ps
    * - Power at the workload
      - 62.4 mW
-     - R21_POWER
+     - 62.3 mW
    * - Wire RC capacitance within 10%
      - 65.7% of 12,180 long nets
-     - 65.5% of 12,051 long nets (below 1.1)
+     - 65.6% of 12,064 long nets (below 1.1)
    * - Wire RC delay beyond 5%
      - 5 of 200 (worst 12.3%)
      - 0 of 200 (worst 4.4%)
@@ -158,10 +159,10 @@ for example ``fab_in_data[200]`` at +4.9% (1032.9 ps estimated against 984.2
 ps extracted) and ``time_loaded`` to ``g_aggregate[39].summary_q[101]`` at
 +1.9%.
 
-The wire RC capacitance figure fell short of 1.1's by 0.2 points (25 nets).
-The nets that kept their wires read 65.7% in both releases. The 93 long nets
-that 1.2 rerouted read 45.2%, with the estimate below extraction (median
-0.91), where 1.1's 1,537 long rerouted nets read 66.4%. These nets run
+The wire RC capacitance figure fell short of 1.1's by 0.1 points (13 nets).
+The nets that kept their wires read 65.7% in both releases. The 109 long nets
+that 1.2 rerouted read 54.1%, with the estimate below extraction (median
+0.93), where 1.1's 1,537 long rerouted nets read 66.4%. These nets run
 beside the held wires in the densest part of the core, and their detours
 and coupling there are not in the estimate. No fix was found, so the figure
 stays below 1.1's and the row stays in ``signoff/pending``.

@@ -16,17 +16,17 @@ chonburi_sch,timed_endpoints,65108
 chonburi_sch,wire_length_um,874894
 chonburi_sch_eco1,bench_decision_interval_cycles,8
 chonburi_sch_eco1,bench_event_latency_cycles,20
-chonburi_sch_eco1,bench_refresh_wait_intervals,64
-chonburi_sch_eco1,cell_area_um2,12001
+chonburi_sch_eco1,bench_refresh_wait_intervals,78
+chonburi_sch_eco1,cell_area_um2,11969
 chonburi_sch_eco1,core_area_um2,39576.7
 chonburi_sch_eco1,die_area_um2,41497.7
 chonburi_sch_eco1,excepted_endpoints,1232
 chonburi_sch_eco1,exceptions,18
-chonburi_sch_eco1,hold_slack_ns,0.011735
+chonburi_sch_eco1,hold_slack_ns,0.011667
 chonburi_sch_eco1,max_delays_ns,8.111
 chonburi_sch_eco1,period_ns,1.111
-chonburi_sch_eco1,power_mw,62.4108
-chonburi_sch_eco1,setup_slack_ns,0.037102
+chonburi_sch_eco1,power_mw,62.3118
+chonburi_sch_eco1,setup_slack_ns,0.033964
 chonburi_sch_eco1,synth_cells,65916
 chonburi_sch_eco1,timed_endpoints,65132
-chonburi_sch_eco1,wire_length_um,881244
+chonburi_sch_eco1,wire_length_um,879912
