@@ -36,6 +36,14 @@ eco1-figures:
 	test -f $(ECO1_PLACED)
 	python3 scripts/layout_figures.py --def $(ECO1_PLACED) --lef $(LEFS) --max-slvt 32
 
+# Constraints, macros and supplies of the ECO's final layout in both modes,
+# by the placement gate of 1.0, which make gate-bad shows refusing bad inputs
+eco1-gate:
+	test -f $(ECO1_FINAL).odb
+	@mkdir -p $(ECO1_CHECKS)/gate
+	$(call gate_run,$(ECO1_CHECKS)/gate/gate.log,$(ECO1_FINAL).odb,$(GATE_MODES)); \
+	    status=$$?; grep -h "^gate:" $(ECO1_CHECKS)/gate/gate.log; exit $$status
+
 eco1-check-scan:
 	test -f $(ECO1_FINAL).v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO1_FINAL).v \
@@ -110,8 +118,8 @@ eco1-check-margins:
 	python3 scripts/stage_margins.py --margins flow/$(ECO1)/margins.tcl --reports $(FLOW_DIR)/reports \
 	    --final $(ECO1_SIGNOFF_OUT)/report.json
 
-.PHONY: eco1-check-floorplan eco1-figures eco1-check-scan eco1-check-xreset eco1-check-xreset-bad eco1-check-rc
-.PHONY: eco1-check-margins eco1-check-nets eco1-check-nets-bad eco1-trace
+.PHONY: eco1-gate eco1-check-floorplan eco1-figures eco1-check-scan eco1-check-xreset eco1-check-xreset-bad eco1-check-rc
+.PHONY: eco1-rc-split eco1-check-margins eco1-check-nets eco1-check-nets-bad eco1-trace
 
 # ==============================================================================
 # Views

@@ -23,6 +23,7 @@ SIGNOFF_STEPS = \
     "$(MAKE) --no-print-directory check-margins MARGIN_FINAL=$(SIGNOFF_OUT)/report.json" \
     "$(MAKE) --no-print-directory eco1-equiv" \
     "$(MAKE) --no-print-directory eco1-check-nets" \
+    "$(MAKE) --no-print-directory eco1-gate" \
     "$(MAKE) --no-print-directory eco1-check-floorplan" \
     "$(MAKE) --no-print-directory eco1-figures" \
     "$(MAKE) --no-print-directory eco1-check-scan" \
