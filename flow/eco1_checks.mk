@@ -73,6 +73,22 @@ eco1-check-xreset-bad: $(CELL_MODELS)
 eco1-check-rc:
 	$(MAKE) --no-print-directory check-rc RC_LAYOUT=$(ECO1_FINAL).odb RC_DIR=$(ECO1_CHECKS)/rc
 
+# The ECO's wire RC capacitance figure split by nets that kept their wires
+# and nets that the ECO routed, with the routed nets' length on each layer
+# by guide and by wire. An analysis that judges nothing; it reads the
+# folders of make check-rc, eco1-check-rc and eco1-check-nets.
+ECO1_SPLIT_LAYOUT ?= $(ECO1_FINAL).odb
+ECO1_SPLIT_RC     ?= $(ECO1_CHECKS)/rc
+
+eco1-rc-split:
+	test -f $(ECO1_SPLIT_LAYOUT)
+	test -f $(ECO1_NETS_DIR)/rerouted.tsv
+	GUIDE_DB=$(ECO1_SPLIT_LAYOUT) GUIDE_NETS=$(ECO1_NETS_DIR)/rerouted.tsv GUIDE_OUT=$(ECO1_CHECKS)/guides.txt \
+	    $(PNR_RUN) $(ECO1_CHECKS)/guides.log scripts/eco_guides.tcl > /dev/null \
+	    || (tail -5 $(ECO1_CHECKS)/guides.log; exit 1)
+	python3 scripts/eco_rc_split.py --rc $(ECO1_SPLIT_RC) --released-rc $(RC_DIR) \
+	    --rerouted $(ECO1_NETS_DIR)/rerouted.tsv --guides $(ECO1_CHECKS)/guides.txt
+
 # Every net whose wires changed against the released layout, by the stage
 # that changed its pins. A net rerouted with no pin change fails.
 ECO1_NETS_FINAL ?= $(ECO1_FINAL).def
