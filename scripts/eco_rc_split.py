@@ -21,7 +21,7 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_rc import CAP_TOLERANCE, LAYERS, LONG_NET_UM, read_layers, read_nets, read_spef  # noqa: E402
+from wire_rc import CAP_TOLERANCE, LAYERS, LONG_NET_UM, read_layers, read_nets, read_spef, read_spef_parts  # noqa: E402
 
 
 def read_check(folder):
@@ -95,6 +95,17 @@ def main():
     print(f"eco rc split: {line('    released nets', released, estimated, extracted)}")
     print(f"eco rc split: {line('    added nets', added, estimated, extracted)}")
     print(f"eco rc split: {line('  rerouted released nets long before, in the released layout', before, released_estimated, released_extracted)}")
+
+    # Share of the extracted capacitance that couples to other nets
+    parts = read_spef_parts(os.path.join(arguments.rc, "extracted.spef"))
+    released_parts = read_spef_parts(os.path.join(arguments.released_rc, "extracted.spef"))
+
+    def coupling(table, names):
+        return numpy.median([table[name][1] / table[name][0] for name in names if table[name][0] > 0])
+
+    print(f"eco rc split: coupling share of extraction, median: kept wires {coupling(parts, kept):.3f}, "
+          f"rerouted released nets {coupling(parts, before):.3f} against {coupling(released_parts, before):.3f} "
+          f"before, added nets {coupling(parts, added) if added else float('nan'):.3f}")
 
     guide_total = numpy.sum([guides[name] for name in rerouted], axis=0)
     wire_total = numpy.sum([layers[name] for name in rerouted if name in layers], axis=0)
