@@ -75,10 +75,13 @@ eco1-check-rc:
 
 # The ECO's wire RC capacitance figure split by nets that kept their wires
 # and nets that the ECO routed, with the routed nets' length on each layer
-# by guide and by wire. An analysis that judges nothing; it reads the
-# folders of make check-rc, eco1-check-rc and eco1-check-nets.
+# by guide and by wire, and the kept nets that changed sides of the
+# tolerance against the released layout (or the check folders in
+# ECO1_SPLIT_WITH). An analysis that judges nothing; it reads the folders of
+# make check-rc, eco1-check-rc and eco1-check-nets.
 ECO1_SPLIT_LAYOUT ?= $(ECO1_FINAL).odb
 ECO1_SPLIT_RC     ?= $(ECO1_CHECKS)/rc
+ECO1_SPLIT_WITH   ?= $(RC_DIR)
 
 eco1-rc-split:
 	test -f $(ECO1_SPLIT_LAYOUT)
@@ -87,7 +90,8 @@ eco1-rc-split:
 	    $(PNR_RUN) $(ECO1_CHECKS)/guides.log scripts/eco_guides.tcl > /dev/null \
 	    || (tail -5 $(ECO1_CHECKS)/guides.log; exit 1)
 	python3 scripts/eco_rc_split.py --rc $(ECO1_SPLIT_RC) --released-rc $(RC_DIR) \
-	    --rerouted $(ECO1_NETS_DIR)/rerouted.tsv --guides $(ECO1_CHECKS)/guides.txt
+	    --rerouted $(ECO1_NETS_DIR)/rerouted.tsv --guides $(ECO1_CHECKS)/guides.txt \
+	    $(addprefix --compare ,$(ECO1_SPLIT_WITH))
 
 # Every net whose wires changed against the released layout, by the stage
 # that changed its pins. A net rerouted with no pin change fails.

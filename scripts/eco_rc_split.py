@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--released-rc", required=True, help="wire RC check folder of the released layout")
     parser.add_argument("--rerouted", required=True, help="rerouted nets by cause")
     parser.add_argument("--guides", required=True, help="guide lengths of the rerouted nets by layer")
+    parser.add_argument("--compare", action="append", default=[],
+                        help="another wire RC check folder, against which the kept nets are compared")
     arguments = parser.parse_args()
 
     nets, estimated, extracted, layers = read_check(arguments.rc)
@@ -95,6 +97,30 @@ def main():
     print(f"eco rc split: {line('    released nets', released, estimated, extracted)}")
     print(f"eco rc split: {line('    added nets', added, estimated, extracted)}")
     print(f"eco rc split: {line('  rerouted released nets long before, in the released layout', before, released_estimated, released_extracted)}")
+
+    # Kept nets that change sides of the tolerance against another layout,
+    # by whether the estimate or the extraction moved more
+    def within(table_estimated, table_extracted, name):
+        return abs(table_estimated[name][0] / table_extracted[name][0] - 1.0) <= CAP_TOLERANCE
+
+    for folder in arguments.compare:
+        other_nets, other_estimated, other_extracted, _ = read_check(folder)
+        common = [name for name in kept if name in other_nets and other_nets[name][1] > LONG_NET_UM]
+        ratios(common, other_estimated, other_extracted)
+        counts = {}
+        for name in common:
+            here, there = within(estimated, extracted, name), within(other_estimated, other_extracted, name)
+            if here == there:
+                continue
+            moved_estimate = abs(estimated[name][0] / other_estimated[name][0] - 1.0)
+            moved_extraction = abs(extracted[name][0] / other_extracted[name][0] - 1.0)
+            key = ("gained" if here else "lost", "estimate" if moved_estimate >= moved_extraction else "extraction")
+            counts[key] = counts.get(key, 0) + 1
+        print(f"eco rc split: kept nets against {folder}: {len(common)} long in both; "
+              + ", ".join(f"{kind} {sum(count for (k, _), count in counts.items() if k == kind)} "
+                          f"({counts.get((kind, 'estimate'), 0)} by the estimate, "
+                          f"{counts.get((kind, 'extraction'), 0)} by the extraction)"
+                          for kind in ("gained", "lost")))
 
     # Share of the extracted capacitance that couples to other nets
     parts = read_spef_parts(os.path.join(arguments.rc, "extracted.spef"))
