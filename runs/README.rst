@@ -273,6 +273,16 @@ record of the run describes.
      - 0
      - 22374, 22407
      - `r21_release.rst <r21_release.rst>`_
+   * - 22
+     - 2e97fb8+
+     - ECO
+     - +4.3 to +16.1
+     - 0
+     - +11.9 to +12.4
+     - \-
+     - 0
+     - \-
+     - `r22_eco_capacitance.rst <r22_eco_capacitance.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
@@ -280,12 +290,14 @@ routed cells without fill. TNS stayed at 0 in every run. The overflow of
 runs 7 to 9 lies at single gcell edges on M2 and M3, each with free tracks
 left, and the router ended every run with no violation.
 
-Runs 18 to 21 give the ECO's figures after its repair step (``6_eco`` in
+Runs 18 to 22 give the ECO's figures after its repair step (``6_eco`` in
 ``build/eco1/flow``), and runs 19 and 21 the 1.0 figures first. The ECO routes only
 the nets that it touched, so it has no overflow figure of its own. In run 18
 its incremental global route reported 440 congested gcells, and in run 20
 the detailed router ended each of its rounds beside the held wires with no
 violation but the one it left in the first, which moved two cells.
+Run 22 gives the range over four route variants that reached the repair
+step; a fifth stopped in the route stage with five violations left.
 
 The overflow and area of run 10 were not kept, since run 11 rebuilt the
 stages in the same folder before they were read.
