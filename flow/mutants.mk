@@ -47,6 +47,22 @@ time_decode_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
     sed -i -f tests/cases/$(3).sed $(1)/mutant/rtl/sch_cfg.sv && \
     ! cmp -s $(1)/released/rtl/sch_cfg.sv $(1)/mutant/rtl/sch_cfg.sv
 
+# The whole RTL with the macro pins held at 0 while unused and a spare
+# index port, released and with the engine reading that port in place of
+# the command index where a sed file says. Words: folder, source folder, sed
+# file.
+free_index_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
+    cp -r $(2)/rtl $(1)/released/ && \
+    sed -i -f tests/cases/mutant_ram_pins.sed $(addprefix $(1)/released/,$(MUTANT_RAM)) && \
+    for file in $(MUTANT_RAM); do \
+        test $$(diff $(2)/$$file $(1)/released/$$file | grep -c '^>') -eq 3 || exit 1; \
+    done && \
+    sed -i -f tests/cases/mutant_index_port.sed $(1)/released/rtl/chonburi_sch.sv && \
+    test $$(diff $(2)/rtl/chonburi_sch.sv $(1)/released/rtl/chonburi_sch.sv | grep -c '^>') -eq 2 && \
+    cp -r $(1)/released/rtl $(1)/mutant/ && \
+    sed -i -f tests/cases/$(3).sed $(1)/mutant/rtl/chonburi_sch.sv && \
+    test $$(diff $(1)/released/rtl/chonburi_sch.sv $(1)/mutant/rtl/chonburi_sch.sv | grep -c '^>') -eq 1
+
 # ==============================================================================
 # Proofs
 # ==============================================================================
@@ -60,6 +76,14 @@ command_index_proof = $(call command_index_copy,$(MUTANT_DIR)/$(1)/$(2),$(MUTANT
 
 time_decode_proof = $(call time_decode_copy,$(MUTANT_DIR)/$(1)/$(2)_block,$(MUTANT_SOURCE_$(1)),$(2)) && \
     $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2)_block,$(TOP),block,900,$(RTL_FILES))
+
+# The engine's reading of the command index, on a copy of the whole RTL
+# whose engine reads a spare port in place of the index while the last
+# command is a TIME write. Words: release, sed file.
+free_index_proof = $(call free_index_copy,$(MUTANT_DIR)/$(1)/$(2)_block,$(MUTANT_SOURCE_$(1)),$(2)) && \
+    $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2)_block,$(TOP),block,$(MUTANT_INDEX_BUDGET),$(RTL_FILES))
+
+MUTANT_INDEX_BUDGET ?= 5400
 
 # The sweep bound in both releases, and the TIME decode's command index at
 # the core registers, each of which must be proven
@@ -85,4 +109,18 @@ mutant-proofs-bad: $(TECH) $(ECO1_SRC)/applied
 mutant-block-proof: $(TECH)
 	$(call time_decode_proof,1.0,mutant_time_decode)
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-block-proof
+# The second half of a proof of the TIME decode at the block's ports: with
+# the index proven equal at sch_cfg whenever the last command is not a TIME
+# write, the survivor changes no port if the engine ignores the index after
+# a TIME write, whatever its value. This proof asks that of the released
+# RTL, and a copy that takes the spare port on a class read, where the
+# index counts, must be refused. The proof ended undecided within its
+# budget in run 22, so it stays out of mutant-proofs too.
+mutant-index-proof: $(TECH)
+	$(call free_index_proof,1.0,mutant_index_free)
+
+mutant-index-proof-bad: $(TECH)
+	@mkdir -p $(MUTANT_DIR)
+	$(call mutant_refused,$(MUTANT_DIR)/index_free_bad.log,$(call free_index_proof,1.0,mutant_index_free_bad))
+
+.PHONY: mutant-proofs mutant-proofs-bad mutant-block-proof mutant-index-proof mutant-index-proof-bad
