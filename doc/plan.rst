@@ -956,8 +956,13 @@ compared at the block's ports in 1.0 (``make mutant-block-proof``). Compared
 at the real macro pins, the mutant's index shows on an address pin of a
 disabled class-row macro, so that proof holds each macro's address and write
 data at 0 while the macro does not take them. It ended undecided within its
-budget of 900 s, so at the block's ports the TIME decode still rests on the
-reading below.
+budget of 900 s, and a second run with 7,000 s had no verdict after 3,360 s
+(run 22). A proof in two halves was tried as well: with the equality at
+``sch_cfg``, the block's ports are equal if the engine ignores the index
+while the last command is a TIME write, whatever its value, which ``make
+mutant-index-proof`` asks of the released RTL by a copy whose engine reads a
+spare port in that state. It ended undecided after 3,663 s (run 22). So at
+the block's ports the TIME decode still rests on the reading below.
 
 .. list-table::
    :header-rows: 1

@@ -114,8 +114,8 @@ mutant-block-proof: $(TECH)
 # write, the survivor changes no port if the engine ignores the index after
 # a TIME write, whatever its value. This proof asks that of the released
 # RTL, and a copy that takes the spare port on a class read, where the
-# index counts, must be refused. The proof ended undecided within its
-# budget in run 22, so it stays out of mutant-proofs too.
+# index counts, must be refused. Both ended undecided within their budgets
+# in run 22, so they stay out of mutant-proofs too.
 mutant-index-proof: $(TECH)
 	$(call free_index_proof,1.0,mutant_index_free)
 

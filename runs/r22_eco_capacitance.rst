@@ -17,7 +17,9 @@ differ, and tries five changes to the ECO's route. The released 1.2 layout
 (commit ``0308af1``, run 21) is not changed by this run.
 
 The run also runs the placement gate on the ECO's final database for the
-first time (section 6).
+first time (section 6), runs ``make signoff`` again from a clean checkout
+(section 7), and tries again to prove the TIME decode survivor at the
+block's ports (section 8).
 
 2. What was run
 ===============
@@ -224,7 +226,73 @@ supply pins checked. The gate's own refusals of bad inputs are shown by
 ``make gate-bad`` on the 1.0 database. It is a step of ``make signoff``
 from this run on.
 
-7. Outcome
+7. Clean-checkout run
+=====================
+
+``make signoff THREADS=8`` was run once from a clean checkout of commit
+``a9f75d7``, which adds ``make eco1-gate`` to its steps. It took 91 min 39
+s, beside the proofs of section 8 on other cores. Both final DEFs are those of
+run 21, byte for byte (1.0 md5 ``ea4e1b0f28b502a5e4a749e1810cc9b5``, 1.2
+md5 ``2d846a41f33a3d3489c382257ed3e1cc``), and the verdicts are those of
+run 21:
+
+.. code-block:: text
+
+   SIGNOFF PASS chonburi_sch: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS chonburi_sch_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   signoff: failed steps:
+     make --no-print-directory check-rc
+     make --no-print-directory eco1-check-rc
+
+Every other step passed, ``make eco1-gate`` among them, and the figures
+that the run recorded left ``runs/signoff.csv`` unchanged (setup +33.9 and
++34.0 ps at SS, hold +11.7 ps at FF, 62.3 mW in both releases).
+
+8. TIME decode at the block's ports
+===================================
+
+The TIME decode survivor is proven equal at ``sch_cfg`` (``make
+mutant-proofs``): every output is equal, and the command index is equal
+whenever the last command was not a TIME write. Two more attempts were made
+to carry it to the block's ports, both on the 1.0 sources.
+
+- ``make mutant-block-proof`` with a budget of 7,000 s in place of 900 s
+  and six threads. It had reached 3,360 s with no verdict when it was
+  stopped, to leave the cores to the clean-checkout run of section 7.
+- A proof in two halves. With the equality at ``sch_cfg``, the mutant block
+  equals the released block at its ports if the engine ignores the command
+  index while the last command is a TIME write, whatever value the index
+  then has: the rest of the block sees the same outputs of ``sch_cfg`` in
+  both, cycle by cycle, but for the index in that state. ``make
+  mutant-index-proof`` asks the second half of the released RTL. It
+  compares the block with a copy whose engine reads a spare input port in
+  place of the index while the last command is a TIME write
+  (``tests/cases/mutant_index_port.sed`` on both sides,
+  ``tests/cases/mutant_index_free.sed`` on the copy), with the macro pins
+  held at 0 while unused, as in the block proof. The netlist of the copy was
+  proven equal to its own RTL first. The proof against the released RTL,
+  run by the target's steps with its budget of 5,400 s, ended undecided
+  after 3,663 s: the checker found no
+  relation between the registers of the two, and noted that the reset
+  leaves some registers unset. The same job with those registers taken as
+  chosen after the reset, a weaker claim, ended undecided after 2,339 s of
+  3,600 s.
+- ``make mutant-index-proof-bad`` gives the same proof a copy that takes the
+  spare port on a class read, where the index counts, which the proof must
+  refuse. A first run had no verdict after 24 minutes and was stopped. A
+  second, with a budget of 1,800 s (``MUTANT_INDEX_BUDGET=1800``), ended
+  undecided as well: within its budget the checker found the copies
+  different only where the three clocks do not tick in step from the
+  start, which is no difference of the design. So at the block's size the
+  checker neither proves nor refutes this question within half an hour, and
+  an undecided verdict of ``make mutant-index-proof`` says nothing about
+  the survivor.
+
+The TIME decode survivor therefore stays unproven at the block's ports, as
+in run 21, and ``doc/plan.rst`` section 16 says so. Neither attempt is part
+of ``make mutant-proofs`` or the integration run.
+
+9. Outcome
 ==========
 
 - The wire RC capacitance item of release 1.2 stays open in
@@ -233,4 +301,6 @@ from this run on.
   here. The cause found is that the long nets that keep their wires move
   with the routing around them (section 4), which the ECO's rules, to
   reroute only the nets whose pins change, leave no way to steer.
-- The placement gate passes on the 1.2 database.
+- The placement gate passes on the 1.2 database, and ``make signoff`` from
+  a clean checkout of ``a9f75d7`` gave the verdicts and DEFs of run 21.
+- The TIME decode survivor stays unproven at the block's ports.
