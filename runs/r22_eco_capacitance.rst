@@ -166,12 +166,12 @@ the router that OpenROAD lacks; their patches stand in
      - 7,913 of 12,064 (65.59%)
      - 7,854
      - 59 of 109, median 0.929
-   * - Router without timing (first patch in ``tools/eco_route_variants``)
+   * - Router without timing (``tools/eco_route_variants``)
      - +4.3 ps
      - 7,909 of 12,067 (65.54%)
      - 7,854
      - 55 of 112, median 0.913
-   * - As above, the ECO's nets routed first (second patch there)
+   * - As above, the ECO's nets routed first (``tools/eco_route_variants``)
      - +16.1 ps
      - 7,903 of 12,058 (65.54%)
      - 7,851
