@@ -283,6 +283,16 @@ record of the run describes.
      - 0
      - \-
      - `r22_eco_capacitance.rst <r22_eco_capacitance.rst>`_
+   * - 23
+     - fab2294+, 5dbeda9+
+     - ECO
+     - +10.1 to +22.3
+     - 0
+     - +12.4 to +12.5
+     - \-
+     - 0
+     - \-
+     - `r23_eco_seeds.rst <r23_eco_seeds.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
