@@ -63,6 +63,22 @@ free_index_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
     sed -i -f tests/cases/$(3).sed $(1)/mutant/rtl/chonburi_sch.sv && \
     test $$(diff $(1)/released/rtl/chonburi_sch.sv $(1)/mutant/rtl/chonburi_sch.sv | grep -c '^>') -eq 1
 
+# The engine alone in its index wrapper, with the macro pins and the summary
+# bus held at 0 while unused, released and with the engine reading a spare
+# port in place of the command index where a sed file says. A release that
+# adds a port to the engine gives the wrapper that port with a sed file of
+# its own. Words: folder, source folder, sed file, port sed file.
+decide_index_copy = rm -rf $(1) && mkdir -p $(1)/released $(1)/mutant && \
+    cp $(addprefix $(2)/rtl/,$(MUTANT_DECIDE_RTL)) tests/mutants/decide_index_check.sv $(1)/released/ && \
+    $(if $(4),sed -i -f tests/cases/$(4).sed $(1)/released/decide_index_check.sv && \
+    test $$(diff tests/mutants/decide_index_check.sv $(1)/released/decide_index_check.sv | grep -c '^>') -eq 1 &&) \
+    cp $(1)/released/* $(1)/mutant/ && \
+    sed -i -f tests/cases/$(3).sed $(1)/mutant/decide_index_check.sv && \
+    test $$(diff $(1)/released/decide_index_check.sv $(1)/mutant/decide_index_check.sv | grep -c '^>') -eq 1
+
+MUTANT_DECIDE_RTL := sch_pkg.sv sch_curve_update.sv sch_summary_build.sv sch_decide.sv
+MUTANT_DECIDE_PORTS_1.1 := decide_refresh_port
+
 # ==============================================================================
 # Proofs
 # ==============================================================================
@@ -84,6 +100,13 @@ free_index_proof = $(call free_index_copy,$(MUTANT_DIR)/$(1)/$(2)_block,$(MUTANT
     $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2)_block,$(TOP),block,$(MUTANT_INDEX_BUDGET),$(RTL_FILES))
 
 MUTANT_INDEX_BUDGET ?= 5400
+
+# The same question put to the engine alone, which is far smaller than the
+# block. Words: release, sed file.
+decide_index_proof = $(call decide_index_copy,$(MUTANT_DIR)/$(1)/$(2),$(MUTANT_SOURCE_$(1)),$(2),$(MUTANT_DECIDE_PORTS_$(1))) && \
+    $(call mutant_equiv,$(MUTANT_DIR)/$(1)/$(2),decide_index_check,unit,$(MUTANT_DECIDE_BUDGET),$(MUTANT_DECIDE_RTL) decide_index_check.sv)
+
+MUTANT_DECIDE_BUDGET ?= 1800
 
 # The sweep bound in both releases, and the TIME decode's command index at
 # the core registers, each of which must be proven
@@ -123,4 +146,17 @@ mutant-index-proof-bad: $(TECH)
 	@mkdir -p $(MUTANT_DIR)
 	$(call mutant_refused,$(MUTANT_DIR)/index_free_bad.log,$(call free_index_proof,1.0,mutant_index_free_bad))
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-block-proof mutant-index-proof mutant-index-proof-bad
+# The second half at the engine's ports, in both releases: the engine
+# ignores the command index after a TIME write. A copy that takes the spare
+# port on a class read must be refused. The proof ends undecided within its
+# budget in both releases, so it stays out of mutant-proofs.
+mutant-decide-proof: $(TECH) $(ECO1_SRC)/applied
+	$(call decide_index_proof,1.0,decide_index_free)
+	$(call decide_index_proof,1.1,decide_index_free)
+
+mutant-decide-proof-bad: $(TECH)
+	@mkdir -p $(MUTANT_DIR)
+	$(call mutant_refused,$(MUTANT_DIR)/decide_index_free_bad.log,$(call decide_index_proof,1.0,decide_index_free_bad))
+
+.PHONY: mutant-proofs mutant-proofs-bad mutant-block-proof mutant-index-proof mutant-index-proof-bad \
+    mutant-decide-proof mutant-decide-proof-bad
