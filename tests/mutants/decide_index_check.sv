@@ -155,9 +155,10 @@ module decide_index_check
   // Summary build
   // ==========================================================================
 
-  // The summary registers take the bus only on a rebuild, and the real-time
-  // ones also on a promotion. The engine leaves the TIME write's aggregate
-  // on the bus in its write slot, with build_valid low.
+  // The summary registers take the bus on a rebuild, the real-time ones also
+  // on a promotion, and both in reset, which clears their valid bits. The
+  // engine leaves the TIME write's aggregate on the bus in its write slot,
+  // with build_valid low.
   assign build_agg = build_valid ? engine_build_agg : '0;
   assign build_ls  = build_valid ? engine_build_ls : '0;
   assign build_rt  = build_valid || promote ? engine_build_rt : '0;
