@@ -148,8 +148,9 @@ mutant-index-proof-bad: $(TECH)
 
 # The second half at the engine's ports, in both releases: the engine
 # ignores the command index after a TIME write. A copy that takes the spare
-# port on a class read must be refused. The proof ends undecided within its
-# budget in both releases, so it stays out of mutant-proofs.
+# port on a class read must be refused. The proof ends undecided in both
+# releases, with budgets of 1800 s and about 3000 s alike, so it stays out
+# of mutant-proofs.
 mutant-decide-proof: $(TECH) $(ECO1_SRC)/applied
 	$(call decide_index_proof,1.0,decide_index_free)
 	$(call decide_index_proof,1.1,decide_index_free)
