@@ -961,8 +961,17 @@ budget of 900 s, and a second run with 7,000 s had no verdict after 3,360 s
 ``sch_cfg``, the block's ports are equal if the engine ignores the index
 while the last command is a TIME write, whatever its value, which ``make
 mutant-index-proof`` asks of the released RTL by a copy whose engine reads a
-spare port in that state. It ended undecided after 3,663 s (run 22). So at
-the block's ports the TIME decode still rests on the reading below.
+spare port in that state. It ended undecided after 3,663 s (run 22). The
+same question put to the engine alone (``make mutant-decide-proof``, with
+the macro pins held at 0 while unused and the summary bus held at 0 outside
+a rebuild or promotion) ended undecided after 1,653 s and 2,874 s of search
+in 1.0 and 1,656 s and 2,735 s in 1.1, while a copy that reads the spare
+port on a class read is refused within a minute (``make
+mutant-decide-proof-bad``, run 23). The engine loads the index into its AUX
+operation in every slot, so the two copies differ in that register after a
+TIME write, and the checker finds no relation that would show the register
+unread. So at the block's ports the TIME decode still rests on the reading
+below.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,8 @@ floor that 1.2 was to keep (run 22). Each figure came from one route of
 each ECO. This run routes both ECOs again with other router seeds, to learn
 whether the gap is a draw of the router or holds for every route, and
 splits the figures by the nets that each ECO reroutes. Neither released
-layout is changed by this run.
+layout is changed by this run. It also puts the second half of the TIME
+decode survivor's proof to the engine alone (section 5).
 
 2. What was run
 ===============
@@ -164,7 +165,62 @@ The floor of 1.1's figure cannot be kept by a layout that follows that
 rule, short of a change to the estimate itself, which the 1.0 layout
 scripts fix.
 
-5. Outcome
+5. TIME decode survivor at the engine's ports
+=============================================
+
+The TIME decode survivor is proven equal at ``sch_cfg`` except for the
+command index while the last command is a TIME write. The block-level
+proofs of run 22 did not decide, so the second half was put to the engine
+alone. ``make mutant-decide-proof`` proves the engine in a wrapper
+(``tests/mutants/decide_index_check.sv``) against a copy that feeds it a
+spare port in place of the index after a TIME write. The wrapper holds each
+macro's address and write data at 0 while the macro does not take them, as
+the block proof does, and holds the summary bus at 0 outside a rebuild or
+promotion. Without the latter hold the proof is refused at ``build_agg`` in
+frame 30, because the TIME write's aggregate is left on the bus while
+``build_valid`` is low. That the search units read the bus only on a
+rebuild, a promotion or a reset, and that what they load then stays unused,
+is a reading of their RTL and is not proven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Budget (s)
+     - Verdict
+     - Time (s)
+   * - Class read copy, 1.0 (``make mutant-decide-proof-bad``)
+     - 1,800
+     - Not equivalent at ``agg_addr[2]`` in frame 22, as required
+     - 57
+   * - TIME write copy, 1.0
+     - 1,800
+     - Undecided
+     - 1,665
+   * - TIME write copy, 1.1
+     - 1,800
+     - Undecided
+     - 1,671
+   * - TIME write copy, 1.0
+     - 3,300
+     - Undecided
+     - 2,889
+   * - TIME write copy, 1.1
+     - 3,000
+     - Undecided
+     - 2,747
+
+Each undecided run ends with no relation found between the registers. The
+engine loads the command index into its AUX operation in every slot,
+whatever the operation, so ``aux_issue_class`` differs between the copies
+after a TIME write, and a proof needs the relation that the register is
+unread for such operations, which the checker does not find. The 1.1 runs
+used the target's steps by hand in a folder of their own, so that they
+could run beside 1.0's. The survivor stays unproven at the block's ports,
+and ``make mutant-decide-proof`` stays out of ``make mutant-proofs`` and the
+integration run.
+
+6. Outcome
 ==========
 
 - The gap of 1.2 below 1.1 holds under three router seeds of each release
@@ -174,3 +230,6 @@ scripts fix.
   seed by this figure would choose a draw of the router.
 - The seed runs were not taken to fill, GDS or sign-off, and their other
   checks were not run.
+- The TIME decode survivor stays unproven at the block's ports. The
+  engine-level proof ends undecided in both releases, and its refusal of a
+  bad copy was shown.
