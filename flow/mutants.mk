@@ -159,5 +159,111 @@ mutant-decide-proof-bad: $(TECH)
 	@mkdir -p $(MUTANT_DIR)
 	$(call mutant_refused,$(MUTANT_DIR)/decide_index_free_bad.log,$(call decide_index_proof,1.0,decide_index_free_bad))
 
+# The same second half by a taint model in place of the equivalence checker,
+# whose proof above ends undecided. In the engine's index wrapper whose
+# engine reads the spare port while the last command is a TIME write, the
+# spare port carries a taint in every cycle, each gate passes it on where
+# the clean values let it change the gate's output, and the model checker
+# is asked that no taint reaches a port, from any power-up state after one
+# reset cycle (scripts/taint_proof.sh). The copy that reads the spare port
+# on a class read must be refused with a trace. Words: release, sed file,
+# mode.
+decide_taint_proof = $(call decide_index_copy,$(MUTANT_DIR)/$(1)/$(2)_taint,$(MUTANT_SOURCE_$(1)),$(2),$(MUTANT_DECIDE_PORTS_$(1))) && \
+    sh scripts/taint_proof.sh $(MUTANT_DIR)/$(1)/$(2)_taint $(3) decide_index_check free_index rst \
+        $(MUTANT_TAINT_BUDGET) $(MUTANT_DECIDE_RTL) decide_index_check.sv
+
+MUTANT_TAINT_BUDGET ?= 3600
+
+mutant-decide-taint: mutant-decide-taint-1.0 mutant-decide-taint-1.1
+
+mutant-decide-taint-1.0: $(TECH)
+	$(call decide_taint_proof,1.0,decide_index_free,prove)
+
+mutant-decide-taint-1.1: $(TECH) $(ECO1_SRC)/applied
+	$(call decide_taint_proof,1.1,decide_index_free,prove)
+
+mutant-decide-taint-bad: $(TECH)
+	@mkdir -p $(MUTANT_DIR)
+	{ $(call decide_taint_proof,1.0,decide_index_free_bad,refute); } > $(MUTANT_DIR)/decide_taint_bad.log; \
+	    status=$$?; cat $(MUTANT_DIR)/decide_taint_bad.log; test $$status -eq 1 && \
+	    grep -q "^taint proof: REFUTED" $(MUTANT_DIR)/decide_taint_bad.log
+
+# The search units' reading of the summary bus, by the same taint model:
+# each unit in its wrapper takes the bus on a rebuild and spare ports in
+# every other cycle, reset included, and the proof asks that the spare
+# ports reach none of its results while their valid bits are high. The
+# clock gates are read as register enables, and the scan enable is held at
+# 0. A copy that gives the real-time search the spare port on a rebuild
+# must be refused. Words: folder, source folder, release, unit, sed file of
+# the wrapper or nothing.
+select_bus_copy = rm -rf $(1) && mkdir -p $(1)/mutant && \
+    cp $(addprefix $(2)/rtl/,sch_pkg.sv sch_rt_select.sv sch_ls_select.sv) tests/mutants/clock_gate_unread.sv \
+        tests/mutants/select_bus_check.sv $(1)/mutant/ && \
+    sed -i -f tests/cases/select_gate_enable.sed $(1)/mutant/sch_rt_select.sv $(1)/mutant/sch_ls_select.sv && \
+    test $$(grep -c "always_ff @(posedge clk) if (enable || scan_en) begin" $(1)/mutant/sch_rt_select.sv) -eq 1 && \
+    test $$(grep -c "always_ff @(posedge clk) if (enable || scan_en) begin" $(1)/mutant/sch_ls_select.sv) -eq 1 && \
+    ! grep -q "posedge gated_clk" $(1)/mutant/sch_rt_select.sv $(1)/mutant/sch_ls_select.sv && \
+    $(if $(filter 1.1,$(3)),sed -i -f tests/cases/select_refresh_port.sed $(1)/mutant/select_bus_check.sv && \
+    test $$(diff tests/mutants/select_bus_check.sv $(1)/mutant/select_bus_check.sv | grep -c '^>') -eq 1 &&) \
+    $(if $(5),cp $(1)/mutant/select_bus_check.sv $(1)/wrapper.sv && sed -i -f tests/cases/$(5).sed $(1)/mutant/select_bus_check.sv && \
+    test $$(diff $(1)/wrapper.sv $(1)/mutant/select_bus_check.sv | grep -c '^>') -eq 1 &&) true
+
+# Words: release, unit (rt or ls), mode, sed file of the wrapper or nothing
+select_taint_proof = $(call select_bus_copy,$(MUTANT_DIR)/$(1)/select_$(2)$(if $(4),_$(4)),$(MUTANT_SOURCE_$(1)),$(1),$(2),$(4)) && \
+    sh scripts/taint_proof.sh $(MUTANT_DIR)/$(1)/select_$(2)$(if $(4),_$(4)) $(3) $(2)_bus_check free_agg,free_$(2) rst \
+        $(MUTANT_TAINT_BUDGET) sch_pkg.sv clock_gate_unread.sv sch_$(2)_select.sv select_bus_check.sv
+
+mutant-select-taint: mutant-select-taint-1.0-rt mutant-select-taint-1.0-ls mutant-select-taint-1.1-rt \
+    mutant-select-taint-1.1-ls
+
+mutant-select-taint-1.0-%: $(TECH)
+	$(call select_taint_proof,1.0,$*,prove)
+
+mutant-select-taint-1.1-%: $(TECH) $(ECO1_SRC)/applied
+	$(call select_taint_proof,1.1,$*,prove)
+
+mutant-select-taint-bad: $(TECH)
+	@mkdir -p $(MUTANT_DIR)
+	{ $(call select_taint_proof,1.0,rt,refute,select_bus_read); } > $(MUTANT_DIR)/select_taint_bad.log; \
+	    status=$$?; cat $(MUTANT_DIR)/select_taint_bad.log; test $$status -eq 1 && \
+	    grep -q "^taint proof: REFUTED" $(MUTANT_DIR)/select_taint_bad.log
+
+# The engine and both search units together (tests/mutants/core_index_check.sv),
+# with the summary bus and the searches' results inside, so that no contract
+# between them is assumed: the spare port, read by the engine while the last
+# command is a TIME write, must reach none of their ports. Words: release,
+# sed file of the engine's wrapper, mode.
+core_taint_copy = $(call decide_index_copy,$(1),$(2),$(3),$(4)) && \
+    cp $(addprefix $(2)/rtl/,sch_rt_select.sv sch_ls_select.sv) tests/mutants/clock_gate_unread.sv \
+        tests/mutants/core_index_check.sv $(1)/mutant/ && \
+    sed -i -f tests/cases/select_gate_enable.sed $(1)/mutant/sch_rt_select.sv $(1)/mutant/sch_ls_select.sv && \
+    ! grep -q "posedge gated_clk" $(1)/mutant/sch_rt_select.sv $(1)/mutant/sch_ls_select.sv && \
+    sed -i -f tests/cases/decide_bus_raw.sed $(1)/mutant/decide_index_check.sv && \
+    test $$(grep -c "^  assign build_[a-z]* *= engine_build_[a-z]*;$$" $(1)/mutant/decide_index_check.sv) -eq 3
+
+core_taint_proof = $(call core_taint_copy,$(MUTANT_DIR)/$(1)/$(2)_core,$(MUTANT_SOURCE_$(1)),$(2),$(MUTANT_DECIDE_PORTS_$(1))) && \
+    sh scripts/taint_proof.sh $(MUTANT_DIR)/$(1)/$(2)_core $(3) core_index_check free_index rst \
+        $(MUTANT_CORE_BUDGET) $(MUTANT_DECIDE_RTL) clock_gate_unread.sv sch_rt_select.sv sch_ls_select.sv \
+        decide_index_check.sv core_index_check.sv
+
+MUTANT_CORE_BUDGET ?= 7200
+
+mutant-core-taint: mutant-core-taint-1.0 mutant-core-taint-1.1
+
+mutant-core-taint-1.0: $(TECH)
+	$(call core_taint_proof,1.0,decide_index_free,prove)
+
+mutant-core-taint-1.1: $(TECH) $(ECO1_SRC)/applied
+	$(call core_taint_proof,1.1,decide_index_free,prove)
+
+mutant-core-taint-bad: $(TECH)
+	@mkdir -p $(MUTANT_DIR)
+	{ $(call core_taint_proof,1.0,decide_index_free_bad,refute); } > $(MUTANT_DIR)/core_taint_bad.log; \
+	    status=$$?; cat $(MUTANT_DIR)/core_taint_bad.log; test $$status -eq 1 && \
+	    grep -q "^taint proof: REFUTED" $(MUTANT_DIR)/core_taint_bad.log
+
+.PHONY: mutant-core-taint mutant-core-taint-1.0 mutant-core-taint-1.1 mutant-core-taint-bad
+.PHONY: mutant-select-taint mutant-select-taint-bad
 .PHONY: mutant-proofs mutant-proofs-bad mutant-block-proof mutant-index-proof mutant-index-proof-bad \
-    mutant-decide-proof mutant-decide-proof-bad
+    mutant-decide-proof mutant-decide-proof-bad mutant-decide-taint mutant-decide-taint-1.0 \
+    mutant-decide-taint-1.1 mutant-decide-taint-bad
