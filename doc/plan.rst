@@ -970,8 +970,31 @@ port on a class read is refused within a minute (``make
 mutant-decide-proof-bad``, run 23). The engine loads the index into its AUX
 operation in every slot, so the two copies differ in that register after a
 TIME write, and the checker finds no relation that would show the register
-unread. So at the block's ports the TIME decode still rests on the reading
-below.
+unread.
+
+Run 24 asked the same question of a gate-level taint model with open tools
+(Yosys and ABC, ``scripts/taint_proof.sh``): the spare port is tainted in
+every cycle, every gate and every two-input multiplexer passes a taint on
+where the clean values let it change the output, every register starts
+from any value, and the model checker must show that no port of the
+wrapper is ever tainted. The model over-approximates, so a proof holds for
+the design. ``make mutant-decide-taint`` proved it for the engine of 1.0
+(4,981 s) and ended undecided for 1.1 after its budget of 5,400 s. ``make
+mutant-select-taint`` proved that each search unit's valid results depend
+on the summary bus only through rebuilds, whatever it loads in a reset or a
+promotion: the
+least-virtual-time search in both releases, the real-time search in 1.1,
+while the real-time search of 1.0 was undecided after 5,400 s. The engine's
+bus does carry the TIME write's aggregate in a reset cycle, and the
+searches hold a stale result while its valid bit is low, so these parts
+join only if the engine ignores results that are not valid, which was not
+shown. ``make mutant-core-taint`` asks the question of the engine and both
+searches together, with the bus and results inside, and ended undecided
+in both releases after 7,200 s. Each of the three has a copy that must be
+refused, and is (``make
+mutant-decide-taint-bad``, ``mutant-select-taint-bad``,
+``mutant-core-taint-bad``). So at the block's ports the TIME decode still
+rests on the reading below, now proven in part.
 
 .. list-table::
    :header-rows: 1
@@ -1001,4 +1024,6 @@ below.
        ``sch_cfg`` after reset, where every other output is equal and the
        index is equal whenever the last command was not a TIME write. A
        TIME write decoded as an aggregate command is refused. That the
-       engine ignores the index after a TIME write rests on the reading.
+       engine ignores the index after a TIME write is proven by the taint
+       model for the engine of 1.0 alone, and undecided for 1.1; together with
+       the searches it is undecided in both (run 24).

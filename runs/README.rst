@@ -293,6 +293,16 @@ record of the run describes.
      - 0
      - \-
      - `r23_eco_seeds.rst <r23_eco_seeds.rst>`_
+   * - 24
+     - 252047e
+     - Proofs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r24_taint_proofs.rst <r24_taint_proofs.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
