@@ -301,6 +301,14 @@ $(CHECK_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 $(CELL_MODELS): $(CHECK_DIR)/cells.sum
 	python3 scripts/cell_models.py --out $(@D)
 
+# Both testbenches instantiate chonburi_sch as dut. For another top, such
+# as the derivative's, a run takes a copy of its testbench with that line
+# renamed and stops if no line was. Words: testbench, top, folder.
+BENCH_DUT  := chonburi_sch
+bench_file  = $(if $(filter $(BENCH_DUT),$(2)),$(1),$(3)/$(notdir $(1)))
+bench_copy  = $(if $(filter $(BENCH_DUT),$(2)),,sed 's/^\( *\)$(BENCH_DUT) dut /\1$(2) dut /' $(1) > $(3)/$(notdir $(1)) \
+    && grep -q "^ *$(2) dut " $(3)/$(notdir $(1)) || { echo "bench: no $(BENCH_DUT) dut to rename in $(1)"; exit 1; })
+
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
@@ -308,16 +316,19 @@ $(CELL_MODELS): $(CHECK_DIR)/cells.sum
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_REPORT  ?= $(FLOW_DIR)/reports/scan_chains.rpt
 SCAN_DIR     ?= $(CHECK_DIR)/scan
+SCAN_TOP     ?= $(TOP)
+SCAN_BENCH   := tb/scan/scan_shift_tb.sv
 
 # The trace may fail and the shift still runs, with the lengths of the
 # report, so that a broken chain shows in both.
 check-scan: $(CELL_MODELS)
 	@rm -rf $(SCAN_DIR)
 	@mkdir -p $(SCAN_DIR)
+	$(call bench_copy,$(SCAN_BENCH),$(SCAN_TOP),$(SCAN_DIR))
 	-python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
 	    --map $(SCAN_DIR)/chains.map --plusargs $(SCAN_DIR)/chains.f | tee $(SCAN_DIR)/trace.log
 	timeout 900 $(call sim_netlist,$(SCAN_DIR)/shift.log,scan_shift_tb,$(CELL_MODELS) \
-	    $(SCAN_DIR)/chains.f $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv); \
+	    $(SCAN_DIR)/chains.f $(SRAM_MODELS) $(SCAN_NETLIST) $(call bench_file,$(SCAN_BENCH),$(SCAN_TOP),$(SCAN_DIR))); \
 	    status=$$?; grep "^scan shift: chain.*checked" $(SCAN_DIR)/shift.log; exit $$status
 	grep -q "^scan chains: 16 of 16 chains traced" $(SCAN_DIR)/trace.log
 	grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
@@ -344,16 +355,27 @@ XRESET_SOURCES ?= $(CELL_MODELS) $(XRESET_NETLIST)
 XRESET_DIR     ?= $(CHECK_DIR)/xreset
 XRESET_CYCLES  ?= 400
 XRESET_RTL     ?= $(or $(RTL_FILES),rtl/sch_pkg.sv $(filter-out rtl/sch_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+XRESET_TOP     ?= $(TOP)
+XRESET_BENCH   := tests/xreset_tb.sv
+
+# Refresh pointer of 1.1 and later, NUM_AGGREGATES - 1 after reset. Its
+# check counts wherever the sources bind it.
+XRESET_POINTER       ?= 47
+XRESET_POINTER_CHECK := tests/xreset_pointer.sv
+xreset_pointer        = $(filter %$(notdir $(XRESET_POINTER_CHECK)),$(XRESET_SOURCES))
 
 # From an unknown start, with unknown memories, each reset held for its
 # minimum length
 check-xreset: $(CELL_MODELS)
 	@rm -rf $(XRESET_DIR)
 	@mkdir -p $(XRESET_DIR)
-	timeout 900 $(call sim_netlist,$(XRESET_DIR)/xreset.log,xreset_tb,$(SRAM_MODELS) \
-	    $(XRESET_SOURCES) tests/xreset_tb.sv +cycles=$(XRESET_CYCLES)); \
+	$(call bench_copy,$(XRESET_BENCH),$(XRESET_TOP),$(XRESET_DIR))
+	timeout 900 $(call sim_netlist,$(XRESET_DIR)/xreset.log,xreset_tb,$(SRAM_MODELS) $(XRESET_SOURCES) \
+	    $(call bench_file,$(XRESET_BENCH),$(XRESET_TOP),$(XRESET_DIR)) +cycles=$(XRESET_CYCLES) \
+	    $(if $(xreset_pointer),+pointer=$(XRESET_POINTER))); \
 	    status=$$?; grep "^xreset: .* samples" $(XRESET_DIR)/xreset.log; exit $$status
 	grep -q "^XRESET PASS" $(XRESET_DIR)/xreset.log
+	$(if $(xreset_pointer),grep -q "^XRESET POINTER PASS" $(XRESET_DIR)/xreset.log)
 
 # An RTL copy whose event FIFO occupancy has lost its reset, which the
 # check must refuse
@@ -478,3 +500,9 @@ include flow/eco1_checks.mk
 # ==============================================================================
 
 include flow/mutants.mk
+
+# ==============================================================================
+# Derivative of 64 aggregates
+# ==============================================================================
+
+include flow/sch64.mk

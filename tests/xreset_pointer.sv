@@ -1,18 +1,21 @@
 // ============================================================================
 // xreset_pointer.sv
-// Refresh pointer of release 1.1 known after reset
+// Refresh pointer at its reset value after reset
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module xreset_pointer;
 
-  localparam logic [5:0] RESET_VALUE = 6'd47;
-
   logic [5:0] pointer;
   int         samples;
   int         unknown;
   logic [5:0] first;
+  int         reset_value;
+  bit         given;
+
+  // NUM_AGGREGATES - 1 of the netlist, from +pointer
+  initial given = $value$plusargs("pointer=%d", reset_value);
 
   // The scan flops have only an inverted output
   assign pointer = ~{xreset_tb.dut.\u_rt_select.refresh_pointer[5]$_DFFE_PP_ .QN,
@@ -35,8 +38,12 @@ module xreset_pointer;
   end
 
   final begin
-    $display("xreset: refresh_pointer %0d samples %0d unknown, first %0d", samples, unknown, first);
-    if (samples == 0 || unknown != 0 || first !== RESET_VALUE) begin
+    if (!given) begin
+      $display("xreset: refresh_pointer has no +pointer reset value");
+    end
+    $display("xreset: refresh_pointer %0d samples %0d unknown, first %0d, expected %0d", samples, unknown, first,
+             reset_value);
+    if (!given || samples == 0 || unknown != 0 || first !== reset_value) begin
       $display("XRESET POINTER FAIL");
     end else begin
       $display("XRESET POINTER PASS");

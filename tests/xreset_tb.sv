@@ -55,6 +55,7 @@ module xreset_tb;
   int            unknown [string];
   int            valid_count [string];
   int            failures;
+  int            aggregates;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -173,6 +174,8 @@ module xreset_tb;
     fab_in_data <= {18{$urandom}};
   end
 
+  logic [31:0]   read_data;
+
   task automatic apb_read(input logic [15:0] address);
     @(posedge clk_apb);
     apb_psel    <= 1'b1;
@@ -184,6 +187,7 @@ module xreset_tb;
     for (int wait_count = 0; wait_count < 64; wait_count++) begin
       @(posedge clk_apb);
       if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
         break;
       end
     end
@@ -243,8 +247,17 @@ module xreset_tb;
     apb_read(16'h0004);
     apb_read(16'h0010);
     apb_read(16'h0014);
+    aggregates = read_data[7:0];
     send_event({8'd0, 2'd3, 8'd5, 14'd64});
-    send_event({8'd0, 2'd0, 8'd255, 14'd64});
+
+    // Class 255 is out of range below 64 aggregates. At 64 every class is
+    // in range and its rows are still unknown, so only a kind 3 event is
+    // dropped there.
+    if (aggregates < 64) begin
+      send_event({8'd0, 2'd0, 8'd255, 14'd64});
+    end else begin
+      send_event({8'd0, 2'd3, 8'd255, 14'd64});
+    end
     apb_read(16'h001C);
     apb_read(16'h0100);
 
@@ -256,6 +269,11 @@ module xreset_tb;
       if (unknown[name] != 0) begin
         failures++;
       end
+    end
+    $display("xreset: PARAMS reads %0d aggregates", aggregates);
+    if (aggregates != 48 && aggregates != 64) begin
+      $error("xreset: PARAMS read no known aggregate count");
+      failures++;
     end
     if (valid_count.size() != $size(OUTPUTS) || valid_count["evt_ready"] != cycles ||
         valid_count["apb_pready"] != cycles || valid_count["apb_prdata"] < 6) begin
