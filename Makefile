@@ -238,6 +238,13 @@ figures: $(FLOW_DIR)/4_place.odb
 
 .PHONY: check-floorplan check-floorplan-bad figures
 
+# Delay of the pass-through bus from its first to its second stage, placed
+bus-crossing: $(FLOW_DIR)/4_place.odb
+	FLOW_STAGE=place CROSSING_STAGE=4_place $(PNR_RUN) $(FLOW_DIR)/bus_crossing.log scripts/bus_crossing.tcl > /dev/null
+	@grep -h "^bus crossing:" $(FLOW_DIR)/bus_crossing.log
+
+.PHONY: bus-crossing
+
 # Abstract pins and covers against the pin plan and the final DEF, and the
 # timing models against the port budgets
 VIEW_CHECKED ?= $(VIEW_DIR)

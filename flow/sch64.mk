@@ -33,10 +33,11 @@ ifneq ($(TOP),$(SCH64))
 # made again whenever a patch or a source changes in content
 INPUTS_sch64_src := $(SCH64_PATCHES) $(SCH64_SOURCES)
 
+# Each call writes its own temporary list, since two targets of the
+# derivative may run at once.
 $(SCH64_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SCH64_SRC)/applied: $(SCH64_DIR)/sch64_src.sum
 	@rm -rf $(SCH64_SRC)
@@ -52,7 +53,7 @@ sch64-src: $(SCH64_SRC)/applied
 # ==============================================================================
 
 SCH64_STAGES := tech synth floorplan pdn place cts route eco finish views picture
-SCH64_CHECKS_RUN := gate gate-bad check-floorplan figures equiv check-scan check-xreset check-rc \
+SCH64_CHECKS_RUN := gate gate-bad check-floorplan figures bus-crossing equiv check-scan check-xreset check-rc layer-rc \
     check-margins signoff-early
 
 $(addprefix sch64-,$(SCH64_STAGES) $(SCH64_CHECKS_RUN)): sch64-%: $(SCH64_SRC)/applied
