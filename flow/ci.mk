@@ -55,11 +55,23 @@ gate-bad: $(FLOW_DIR)/4_place.odb
 
 CI_SIGNOFF ?= build/signoff-ci
 
+# The released levels and the derivative run side by side, each with its
+# own share of the cores, and the run fails if either does.
+CI_THREADS_SCH64 ?= 7
+
+ci:
+	@mkdir -p build
+	$(MAKE) --no-print-directory ci-sch64 THREADS=$(CI_THREADS_SCH64) > build/ci-sch64.log 2>&1 & derivative=$$!; \
+	    $(MAKE) --no-print-directory ci-released; released=$$?; \
+	    wait $$derivative; status=$$?; \
+	    echo "ci: derivative $(SCH64), from build/ci-sch64.log:"; cat build/ci-sch64.log; \
+	    test $$released -eq 0 && test $$status -eq 0
+
 # Sources, bench, coverage and mutants of both releases, the proofs of the
 # surviving mutants, the flow to placement, its checks and the early
 # sign-off run, stopping at the first failure. The equivalence proof is the
 # longest step, so it runs last.
-ci:
+ci-released:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)-$(ECO1)
@@ -70,4 +82,13 @@ ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(CI_SIGNOFF)-early
 	$(MAKE) --no-print-directory equiv
 
-.PHONY: ci
+# The same for the derivative, whose flow runs in its own build folder
+ci-sch64:
+	$(MAKE) --no-print-directory sch64-src
+	signoff run signoff/$(SCH64).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)-$(SCH64)
+	$(MAKE) --no-print-directory sch64-synth sch64-floorplan sch64-pdn sch64-place
+	$(MAKE) --no-print-directory sch64-gate sch64-check-floorplan
+	signoff run signoff/$(SCH64).toml -j $(THREADS) --early $(SCH64_FLOW)/4_place.def --out $(CI_SIGNOFF)-$(SCH64)-early
+	$(MAKE) --no-print-directory sch64-equiv
+
+.PHONY: ci ci-released ci-sch64
