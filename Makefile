@@ -37,6 +37,8 @@ include flow/signoff.mk
 # A stage runs again only when the content of its inputs changes. Each
 # stage's .sum file lists their checksums and is rewritten only when they
 # differ, so its time stamp follows the content and not the file dates.
+# Each call writes a temporary list of its own, so that two targets can run
+# at once.
 BLOCK        := flow/$(TOP)
 LAYOUT_LIB   := flow/lib/common.tcl $(BLOCK)/setup.tcl $(wildcard $(BLOCK)/layer_rc.tcl) $(FLOW_ESTIMATE) $(ESTIMATE_RULES)
 INPUTS_tech      := flow/tech/setup.tcl
@@ -51,8 +53,7 @@ INPUTS_finish    := $(FLOW_DIR)/6_eco.odb $(LAYOUT_LIB) flow/lib/corners.tcl flo
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -301,8 +302,7 @@ INPUTS_cells := scripts/cell_models.py
 
 $(CHECK_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Cell models for the LVT and SLVT names, copied from the kit's RVT models
 $(CELL_MODELS): $(CHECK_DIR)/cells.sum

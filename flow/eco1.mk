@@ -19,8 +19,7 @@ INPUTS_eco1_src := $(ECO1_PATCHES) $(ECO1_SOURCES)
 
 $(ECO1_DIR)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO1_SRC)/applied: $(ECO1_DIR)/eco1_src.sum
 	@rm -rf $(ECO1_SRC)
