@@ -13,6 +13,7 @@ was then fixed, and the table names the testbench run (``+test=NAME``) or the
 flow run that covers each case. A second review of the plan, with the same
 method, gave the cases of section 3. The plan of release 1.1, the refresh
 order ECO, was reviewed the same way, and its cases are given in section 4.
+The cases of the derivative of 64 aggregates are given in section 5.
 
 2. First Review
 ===============
@@ -273,3 +274,114 @@ with the pointer at 4, and the ``apb`` run fails it at the first hidden
 decision, where the slice gives class 49 and that copy class 29
 (``make eco1-bench-bad``). The case adds two copies for one class read, and
 the most held at once stays at 40, reached in an earlier step of the run.
+
+5. Derivative Review
+====================
+
+The findings below concern the derivative ``chonburi_sch64``, release 1.2
+built with 64 aggregates. They were found by working cases through the
+requirements, the plans and the released sources, and are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D64-1
+     - The ECO testbench's starvation phases fail at 64 aggregates. The
+       burst phase's first packets of 7,664 bytes give 239.5 intervals of
+       service, and its settle loop waits for all ``2 + 4(N - 2)`` first
+       packets, 250 at 64, at one decision an interval. The loop ends
+       about ten intervals after the burst, when refreshes and decisions
+       have already cleared the flags of aggregates 1 to about 8. Too few
+       aggregates are flagged, and the ``eligibility`` run fails. The
+       aimed phase's wait also reads short, and aggregates 61 and 62 have
+       a remainder of 1,008 bytes that gives the second packet a deadline
+       only 31 intervals out.
+     - high
+     - The derivative's testbench patch derives the phases from ``N``.
+       First packets give at least ``4N + 24`` intervals of service
+       (8,960 bytes at 64), with a first segment to match and the offsets
+       moved by the same amount. Second packets are longer than the
+       largest remainder, and the bench checks that the settle loop ends
+       before the burst.
+     - ``eligibility`` on the derivative's RTL, which prints its wait
+       against the bound of 111 intervals
+   * - D64-2
+     - Release 1.2 and the derivative read the same ``ID``, so ``ID``
+       alone no longer tells which service bound applies. A queue manager
+       sized from ``ID`` is short by 249 ns at 64 aggregates.
+     - medium
+     - The interface document gives the bound as a function of the
+       aggregate count that ``PARAMS`` reads, and the queue manager reads
+       both registers.
+     - ``apb`` on the derivative, which reads ``PARAMS`` at 64, and the
+       64-aggregate column of the interface document, section 5.5
+   * - D64-3
+     - Two checks of the flow are fixed to the 48-aggregate build. The
+       four-state reset check expects the refresh pointer at 47, where the
+       derivative loads 63, and both the four-state and the scan shift
+       testbenches instantiate ``chonburi_sch``.
+     - medium
+     - The Makefile passes the top name and the pointer's reset value to
+       both checks.
+     - ``make sch64-check-xreset`` and ``make sch64-check-scan`` on the
+       derivative's netlist, and ``make sch64-check-xreset-bad``, which
+       must fail on a wrong reset value
+   * - D64-4
+     - The wire RC capacitance target has no planned response. The
+       derivative inherits the layer values and forecast factors of 1.0,
+       with which 1.0 reached 65.3% against 90% after three attempts.
+     - medium
+     - The item stands in the derivative's pending list from the start,
+       with the 1.0 figure and its cause, until the derivative's own
+       figure replaces it. Both halves of the correlation are reported.
+     - ``make sch64-check-rc`` on the derivative's routed database
+   * - D64-5
+     - Three budget figures are wrong. The summaries hold 140 flip-flops
+       per aggregate, so 16 more add 2,240, where about 2,800 is the
+       growth of the whole block. The bus crossing's 390 ps was derived on
+       the planning outline of 294 um and scales to about 440 ps at
+       332 um. A cell ceiling of twice 77,300 would loosen the released
+       limit of 100,000 cells, while the estimate of 50,000 cells in the
+       requirements is for the planned 64 aggregates.
+     - low
+     - The figures are corrected, and the derivative keeps the ceiling
+       of 100,000 cells.
+     - Synthesis and placed timing records of the derivative
+
+The tests of the five rows were run on the derivative in run 25, and their
+outcomes are these. The ``eligibility`` run passes with a worst refresh
+wait of 103 intervals against 111, and fails, as it must, with the burst
+phase sized for 48. The ``apb`` run reads ``PARAMS`` as 0x0000_1040 and
+passes. ``make sch64-check-xreset`` and ``make sch64-check-scan`` pass on
+the derivative's final netlist, and ``make sch64-check-xreset-bad`` sees
+the pointer check fail with the reset value of 48 aggregates. The reset
+check also had to send its dropped event as kind 3, since at 64 aggregates
+class 255 is in range and reads rows that are still unknown. ``make
+sch64-check-rc`` reads 64.8% for capacitance and finds 1 of the 200 worst
+paths beyond 5%, and both stand in the pending list. The synthesis figures
+of D64-5 are given in the table below, each count with the seven macros.
+The derivative has 2,822 more registers than 1.2 and 2,828 more than 1.0,
+and its bus crossing at placement is given in the plan, section 17.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Registers
+   * - Release 1.0
+     - 65,625
+     - 15,412
+   * - Release 1.2
+     - 65,923
+     - 15,418
+   * - ``chonburi_sch64``, first synthesis
+     - 76,413
+     - 18,240

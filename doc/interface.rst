@@ -13,6 +13,11 @@ scheduling rules behind the decisions are given in the slice plan, sections 5
 to 10. Releases 1.0 and 1.1 differ at the ports and registers only in the
 ``ID`` register (section 7) and the real-time service bound (section 5.4).
 
+The derivative ``chonburi_sch64`` is release 1.2 built with 64 aggregates
+(256 classes). It has the ports, function and ``ID`` of 1.2, and differs
+from it only in ``PARAMS`` (section 7), the service bound (section 5.5) and
+the indices that are out of range (sections 3 and 7).
+
 2. Ports
 ========
 
@@ -173,7 +178,9 @@ The fields of an event word are given in the table below.
      - Ignored
 
 An event of kind 3, or with a class of ``4 * NUM_AGGREGATES`` or above, is
-accepted, counted in ``EVT_DROPPED`` and has no other effect.
+accepted, counted in ``EVT_DROPPED`` and has no other effect. With 64
+aggregates every value of the 8-bit class field names a class, so only
+events of kind 3 are dropped.
 
 The queue manager must use the events as follows, for each class.
 
@@ -519,6 +526,74 @@ refreshes 47, which leaves 11 for the reads, where the bound assumes 14 in
 83. The bound of 83 is therefore not reached at these clock rates, and it
 stays the figure of the guarantee.
 
+5.5 Bound by aggregate count
+----------------------------
+
+The bound of section 5.4 depends on the number of aggregates ``N``, which
+``PARAMS`` reads in bits 7:0. In the rotating order of releases 1.1 and
+1.2 and the derivative, the wait under any traffic, with commands at the
+densest rate of APB3 at 100 MHz, is the smallest ``W`` for which::
+
+    W - ceil(W / 4) - ceil(W / 6) >= N
+
+With no commands it is ``ceil(4N / 3)`` intervals. At 64 aggregates the
+first is 111 intervals, because the sweep takes 28 of them and commands 19,
+which leaves 64 for refreshes, while 110 intervals leave 63. The second is
+86 intervals, of which the sweep takes 22. The sweep rebuilds every summary
+once in ``4N`` intervals at any command rate.
+
+The figures of the rotating order at both aggregate counts are given in the
+table below, with an interval of 8.889 ns or 128 time units and link time
+at 100 Gb/s. Like those of section 5.4, they are derived from the rules and
+the RTL and were not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - 48 aggregates
+     - 64 aggregates
+   * - Classes
+     - ``4N``
+     - 192
+     - 256
+   * - ``PARAMS``
+     - FIFO depth in bits 15:8, ``N`` in bits 7:0
+     - 0x0000_1030
+     - 0x0000_1040
+   * - Wait under any traffic, commands at the densest rate
+     - smallest ``W`` above
+     - 83 intervals (738 ns)
+     - 111 intervals (987 ns)
+   * - Wait with no commands, and with every summary flagged in one interval
+     - ``ceil(4N / 3)``
+     - 64 intervals (569 ns)
+     - 86 intervals (764 ns)
+   * - Sweep period
+     - ``4N`` intervals
+     - 192 intervals (1.71 us)
+     - 256 intervals (2.28 us)
+   * - Shift of the real-time curve, any traffic
+     - ``128 W`` time units
+     - 10,624 time units (738 ns, 9.2 kB)
+     - 14,208 time units (987 ns, 12.3 kB)
+   * - Shift of the real-time curve, no commands
+     - ``128 ceil(4N / 3)`` time units
+     - 8,192 time units (569 ns, 7.1 kB)
+     - 11,008 time units (764 ns, 9.6 kB)
+
+Release 1.2 and the derivative read the same ``ID``, so ``ID`` alone no
+longer tells which bound applies. A queue manager must read both ``ID`` and
+``PARAMS`` and take the bound for the ``N`` that ``PARAMS`` reads. One that
+is sized from ``ID`` alone takes the 738 ns of 48 aggregates and falls short
+by 249 ns at 64.
+
+The sign-off of the derivative holds the wait of the ``eligibility`` run's
+second starvation phase to 111 intervals. On the derivative's RTL that run
+measured 103 intervals, with 88 for the first phase and 68 with no
+commands against 86.
+
 6. Resets
 =========
 
@@ -586,6 +661,7 @@ read. The register map is given in the table below.
      - RO
      - APB
      - Constant 0x5343_4801 in release 1.0, 0x5343_4802 in releases 1.1 and 1.2
+       and in the derivative
    * - 0x0004
      - ``STATUS``
      - RO
@@ -601,7 +677,8 @@ read. The register map is given in the table below.
      - ``PARAMS``
      - RO
      - core
-     - Bits 7:0 ``NUM_AGGREGATES``, bits 15:8 event FIFO depth (16)
+     - Bits 7:0 ``NUM_AGGREGATES``, bits 15:8 event FIFO depth (16).
+       0x0000_1030 in releases 1.0 to 1.2, 0x0000_1040 in the derivative.
    * - 0x0018
      - ``EVT_COUNT``
      - RO
@@ -668,6 +745,13 @@ read. The register map is given in the table below.
 Unused bits read as 0 and are ignored on write. An access to an address not in
 the table, a write to a read-only register, or a command naming a class or
 aggregate out of range completes with ``apb_pslverr`` high and has no effect.
+
+In the derivative every 8-bit class index of ``LEAF_CMD`` and every 6-bit
+aggregate index of ``AGG_CMD`` is in range, and the parameter removes both
+range checks from the RTL. A ``LEAF_CMD`` or ``AGG_CMD`` write therefore
+never completes with an error because of its index. The errors for an
+unmapped address, a write to a read-only register and an access during a
+reset (section 6) are those of 1.2.
 
 A ``LEAF_CMD`` write completes when the command has executed. A class write
 copies ``STAGE0`` to ``STAGE5`` into the class configuration: both curves, the

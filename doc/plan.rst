@@ -1027,3 +1027,145 @@ rests on the reading below, now proven in part.
        engine ignores the index after a TIME write is proven by the taint
        model for the engine of 1.0 alone, and undecided for 1.1; together with
        the searches it is undecided in both (run 24).
+
+17. Derivative of 64 Aggregates
+===============================
+
+17.1 Sources
+------------
+
+The derivative ``chonburi_sch64`` is the planned configuration of 64
+aggregates of four classes, 256 leaf classes, which uses every row of the
+seven macros. It is release 1.2 with two changes, made by
+``sch64/rtl.patch`` after ``eco/rtl.patch`` on a copy of the released
+sources: the top module and its file are renamed ``chonburi_sch64``, and
+``NUM_AGGREGATES`` defaults to 64. No other RTL line changes. The model
+takes the ECO's patch alone, since it reads the aggregate count from
+``PARAMS``. The testbench takes ``eco/tb.patch`` and then
+``sch64/tb.patch``, which renames the top and derives the bounds and the
+starvation phases from the aggregate count that ``PARAMS`` reads. At 64
+aggregates every class and aggregate index is in range, so the parameter
+removes the range checks of ``sch_cfg`` and the intake drops only events of
+kind 3.
+
+The layout runs the floorplan, region, clock and last-repair scripts of
+1.0 unchanged, with the derivative's own settings in
+``flow/chonburi_sch64``, whose values are those of 1.0. Its build is in
+``build/sch64`` and its targets carry the prefix ``sch64-``.
+
+17.2 Size
+---------
+
+The synthesized sizes of 1.0 and the derivative are given in the table
+below. Cells are standard cells without the seven macros, and the area is
+that of the standard cells from the floorplan log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (48 aggregates)
+     - ``chonburi_sch64``
+     - Growth
+   * - Cells
+     - 65,618
+     - 76,406
+     - 16.4%
+   * - Registers
+     - 15,412
+     - 18,240
+     - 2,828
+   * - Summary registers of both selectors
+     - 6,720
+     - 8,960
+     - 2,240
+   * - Standard-cell area ``A``
+     - 9,500.9 um2
+     - 11,155.4 um2
+     - 17.4%
+
+The summaries hold 140 registers for each aggregate, so the 16 new
+aggregates add 2,240 of the 2,828 new registers. The derivative stays
+within the cell limit of 100,000, which the requirements' estimate of about
+50,000 cells at 64 aggregates does not change.
+
+17.3 Outline and floorplan
+--------------------------
+
+By the rule of section 15.2 the core area is ``2 * (11,155.4 + 10,286)``
+um2, which gives a core of 326.81 x 131.22 um and, with the margin of
+2.16 um, a die of 331.13 x 135.54 um (44,881 um2, 8.2% above the 41,498 um2
+of 1.0). The flow derives the outline from the synthesized netlist and
+places the macros, pin groups and band by the same queries as in 1.0, so
+no position is taken from the 1.0 layout. The bus pins fill the north part
+of the west and east edges from 102.83 um up (97.45 um in 1.0). The bumps
+keep the pitch and pattern of 1.0, 22 for each rail over the wider die.
+
+The scan swap leaves 18,230 scan flip-flops and ten synchronizer stages.
+Stitching gives 16 chains: 13 core chains of 1,306 or 1,307, two fabric
+chains of 576 and one APB chain of 88. Their mean is 1,139 and the longest
+is 14.7% above it.
+
+17.4 Loop timing
+----------------
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+3% uncertainty and ideal clocks, is within 5% of the period, as the figures
+below show. The worst ``clk_core`` paths are the summary write of the
+real-time selector: from the decision unit's time and phase registers
+(``time_value``, ``time_loaded``, ``phase``) through the summary build to
+the summary registers of the 64 aggregates. The real-time search
+itself does not show among them. The worst ``clk_fabric`` paths run from
+``fab_in_data`` to first-stage bus registers that are placed far from
+their pins. The released regions hold the stage's input buffers and reset
+gates at the west end of the band, but not the registers behind the gates,
+so the placer spreads them along the band and divides the crossing
+between the input path and the register path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``clk_core`` WNS
+     - ``clk_fabric`` WNS
+     - Hold
+   * - Placement, 1.0 layer values
+     - -21.2 ps
+     - -51.6 ps
+     - \-
+   * - Placement, refitted layer values
+     - +7.0 ps
+     - +4.0 ps
+     - \-
+   * - Clock trees
+     - +21.5 ps
+     - +67.5 ps
+     - \-
+   * - Routing
+     - +32.2 ps
+     - +68.6 ps
+     - +8.6 ps
+   * - Last repairs
+     - +32.2 ps
+     - +67.6 ps
+     - +11.2 ps
+
+The bus crossing from the first to the second stage (``make
+sch64-bus-crossing``) takes a median of 325.5 ps and at most 722.4 ps from
+the clock edge to the data pin at placement, against 272.9 ps and 647.9 ps
+in 1.0. The worst exceeds the 440 ps that the planning figure of 390 ps
+scales to over 332 um, because those registers stand near the west end
+while their second stage is at the east end.
+
+17.5 First pass
+---------------
+
+The first pass (run 25) refitted the layer values and forecast factors
+once, because the wire RC delay target missed with those of 1.0. Its final
+layout signs off with setup +43.5 ps at the slow corner and hold +11.1 ps
+at the fast corner, 64.0 mW and an IR drop of 1.46% at most. The stage
+margins of 1.0 hold on it and are kept. Both halves of the wire RC target
+stay open: the capacitance figure for the cause of 1.0, and one bus input
+path beyond 5% for the cause of section 17.4. Holding the first-stage
+registers in the west stage box is the planned fix of the latter, and
+needs a legalization that keeps the crossing's repeaters in place.
