@@ -303,6 +303,16 @@ record of the run describes.
      - \-
      - \-
      - `r24_taint_proofs.rst <r24_taint_proofs.rst>`_
+   * - 25
+     - 434b85b
+     - GDS, ``chonburi_sch64``
+     - +32.2
+     - 0
+     - +11.2
+     - 39
+     - 0
+     - 24486
+     - `r25_sch64_first_pass.rst <r25_sch64_first_pass.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
@@ -318,6 +328,10 @@ the detailed router ended each of its rounds beside the held wires with no
 violation but the one it left in the first, which moved two cells.
 Run 22 gives the range over four route variants that reached the repair
 step; a fifth stopped in the route stage with five violations left.
+
+Run 25 is the first layout of the derivative ``chonburi_sch64`` in
+``build/sch64/flow``, with its refitted layer values (layout B of the
+record).
 
 The overflow and area of run 10 were not kept, since run 11 rebuilt the
 stages in the same folder before they were read.

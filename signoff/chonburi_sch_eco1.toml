@@ -153,7 +153,7 @@ sources.VSS = [
 # Committed views
 # ------------------------------------------------------------------------------
 
-# make eco1-views-commit copies the abstract and the timing models of 1.1
+# make eco1-views-commit copies the abstract and the timing models of 1.2
 # from the build, beside those of 1.0
 [[rebuilt]]
 committed = "views/chonburi_sch_eco1/*.lef"

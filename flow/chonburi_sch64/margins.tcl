@@ -4,11 +4,23 @@
 # ==============================================================================
 
 # In ps. The final extracted setup slack may fall below a stage's worst
-# slack by at most that stage's margin. Until the derivative's first pass
-# is measured these are release 1.0's margins (runs 12, 13 and 16); the
-# derivative's own follow from its stage reports and sign-off report.
+# slack by at most that stage's margin. Derived again on the derivative's
+# first layout (run 25), with the values of 1.0 confirmed.
+
+# Ideal clocks, which the tree may skew by its bound of 30 ps. The
+# placement forecast of the 200 worst paths was never more hopeful than
+# extraction (up to 44.5 ps more pessimistic).
 set ::margins(4_place)       30
+
+# From this stage to the router's extraction the worst slack rose by
+# 10.7 ps, so the 10 ps of 1.0 for the wire of global routing stands.
 set ::margins(5_cts)         10
+
+# The global-route forecast of the 200 worst paths was at most 2.6 ps more
+# hopeful than extraction
 set ::margins(6_grt)         5
+
+# Extracted, so only the last repairs and sign-off's own extraction remain.
+# Sign-off's slack came out 11.3 ps above that of the last-repair stage.
 set ::margins(6_route)       5
 set ::margins(6_eco)         5
