@@ -197,3 +197,14 @@ The sign-off setup slack of the release run (run 17, the same layout) was
 A new block derives its margins again with ``make check-rc
 RC_ESTIMATE=placement`` and ``make check-rc``, which time the worst paths on
 each estimate and on extraction, since the margins move with its estimates.
+
+The derivative ``chonburi_sch64`` did so on its first layout (run 25). The
+placement forecast of its 200 worst paths was never more hopeful than
+extraction, the global-route forecast at most 2.6 ps more hopeful, the
+slack rose 10.7 ps from the tree stage to the router's extraction, and
+sign-off came out 11.3 ps above the last-repair stage. The margins of 1.0
+therefore stand for it (``flow/chonburi_sch64/margins.tcl``), and its
+sign-off slack of +43.5 ps clears every floor, the highest being 27.2 ps.
+It started from the layer values and forecast factors of 1.0 and refitted
+them once on that layout, since its wire RC delay target missed (section 1
+and run 25).
