@@ -25,7 +25,7 @@ released flow with its own settings (``flow/chonburi_sch64``), in
   the refitted values, ``make sch64-views-commit``, ``signoff run
   signoff/chonburi_sch64.toml --record`` and every own check of the
   derivative.
-- Three placements with the first bus stage fenced at the west end of the
+- Four placements with the first bus stage fenced at the west end of the
   band (section 4), each from the synthesized netlist in a folder of its
   own. None was kept.
 
@@ -107,7 +107,7 @@ second stage's data pin, at placement:
 4. Fencing the first bus stage
 ==============================
 
-Three placements put the first stage's registers in the west stage box
+Four placements put the first stage's registers in the west stage box
 (``runs/r25_variants``). Each stayed outside the 5% of the period at
 placement, because legalization moved repeaters of the crossing far from
 where repair had put them. The last inverter before the second stage's
@@ -133,10 +133,16 @@ reset gate was moved from the east end of the band to its west end, 247 to
      - refitted
      - -211.7 ps (``clk_core`` -43.9 ps)
      - not run
+   * - The second variant, with each joined cell moved into its box first
+     - refitted
+     - -242.2 ps (``clk_core`` -7.8 ps)
+     - not run
 
 The tree stage's repair recovered the fence in both variants that reached
 it, so the cause lies in the legalization of the band's members and not in
-the fence itself. The released regions were kept for this pass, and the
+the fence itself. Moving each joined cell into its box before legalization
+left the largest move at 258.7 um, so the far moves do not come from where
+repair left the cells, and their cause is not yet found. The released regions were kept for this pass, and the
 fence stays an item of closure.
 
 5. Layout stages
@@ -323,6 +329,7 @@ kind 3 at 64 aggregates, and passes on 1.0, 1.2 and the derivative.
 - The sign-off run of layout A was stopped before its last checks, and its
   coverage check had read a testbench copy that was being rebuilt, so it
   gives no verdict. Layout B's run is the one of record.
-- The fence variants were judged at placement and after the tree only.
+- The fence variants were judged at placement and after the tree only,
+  and the cause of their far legalization moves was not found.
 - The SRAM views are typical-only, so power and IR drop are estimates, as
   in 1.0.
