@@ -97,3 +97,14 @@ max    = 20.0
 [[goal]]
 figure = "bench_max_refresh_wait_intervals"
 max    = 111.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline that 50% starting utilization gives to the derivative's
+# synthesized netlist: a 326.81 x 131.22 um core at 2.5:1 inside a
+# 331.13 x 135.54 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 44900.0
