@@ -242,9 +242,36 @@ figures: $(FLOW_DIR)/4_place.odb
 # Delay of the pass-through bus from its first to its second stage, placed
 bus-crossing: $(FLOW_DIR)/4_place.odb
 	FLOW_STAGE=place CROSSING_STAGE=4_place $(PNR_RUN) $(FLOW_DIR)/bus_crossing.log scripts/bus_crossing.tcl > /dev/null
-	@grep -h "^bus crossing:" $(FLOW_DIR)/bus_crossing.log
+	@grep -h "^bus crossing:\|^bus stage:\|^bus ports:" $(FLOW_DIR)/bus_crossing.log
 
 .PHONY: bus-crossing
+
+# The same on the ECO's routed database, with its extraction and the built
+# clock trees
+bus-crossing-routed: $(FLOW_DIR)/6_eco.odb
+	FLOW_STAGE=route CROSSING_STAGE=6_eco CROSSING_SPEF=$(FLOW_DIR)/6_eco.spef \
+	    $(PNR_RUN) $(FLOW_DIR)/bus_crossing_routed.log scripts/bus_crossing.tcl > /dev/null
+	@grep -h "^bus crossing:\|^bus stage:\|^bus ports:" $(FLOW_DIR)/bus_crossing_routed.log
+
+.PHONY: bus-crossing-routed
+
+# The place stage step by step from the power grid's database, with a
+# table of every cell's group and place after each step, and the cells
+# that legalization moved far, with the steps that put them there. A region
+# script other than the block's is named by PROBE_REGIONS.
+PROBE_NAME    ?= block
+PROBE_REGIONS ?=
+PROBE_OUT      = $(FLOW_DIR)/probe_$(PROBE_NAME)
+
+place-probe: $(FLOW_DIR)/3_pdn.odb
+	@rm -rf $(PROBE_OUT)
+	@mkdir -p $(PROBE_OUT)
+	FLOW_STAGE=place PROBE_OUT=$(PROBE_OUT) PROBE_REGIONS=$(PROBE_REGIONS) \
+	    $(PNR_RUN) $(PROBE_OUT)/probe.log scripts/place_probe.tcl > /dev/null
+	@grep -h "^probe: clk\|^place:" $(PROBE_OUT)/probe.log
+	python3 scripts/legal_moves.py $(PROBE_OUT)
+
+.PHONY: place-probe
 
 # Abstract pins and covers against the pin plan and the final DEF, and the
 # timing models against the port budgets
