@@ -221,8 +221,13 @@ LEFS    := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
            $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_64x256.lef
 
 # Floorplan and scan targets of the placed design
+# FLOORPLAN_OPTIONS adds targets that a level's floorplan has, such as
+# --stage-boxes for a layout whose bus stage registers are fenced
+FLOORPLAN_OPTIONS ?=
+
 check-floorplan: $(FLOW_DIR)/4_place.odb
-	python3 scripts/floorplan_check.py --netlist $(NETLIST) --placed $(FLOW_DIR)/4_place.def --lef $(LEFS)
+	python3 scripts/floorplan_check.py --netlist $(NETLIST) --placed $(FLOW_DIR)/4_place.def --lef $(LEFS) \
+	    $(FLOORPLAN_OPTIONS)
 
 # The same check on a layout that breaks the targets, which it must refuse
 check-floorplan-bad:
@@ -233,11 +238,20 @@ check-floorplan-bad:
 	grep -q "pins on a wrong side or layer" $(FLOW_DIR)/floorplan_bad.log
 	grep -q "chain 0 does not run" $(FLOW_DIR)/floorplan_bad.log
 
+# The stage boxes on the same layout, whose first-stage register stands in
+# the band and whose second-stage register stands in the west box
+check-floorplan-stages-bad:
+	python3 scripts/floorplan_check.py --netlist tests/cases/floorplan_bad.v --stage-boxes \
+	    --placed tests/cases/floorplan_bad.def --lef $(LEFS) > $(FLOW_DIR)/floorplan_stages_bad.log; \
+	    status=$$?; cat $(FLOW_DIR)/floorplan_stages_bad.log; test $$status -eq 1
+	grep -q "1 first-stage registers outside the west stage box" $(FLOW_DIR)/floorplan_stages_bad.log
+	grep -q "1 second-stage registers outside the east stage box" $(FLOW_DIR)/floorplan_stages_bad.log
+
 # Cells, area, utilization and Vt shares of the placed design
 figures: $(FLOW_DIR)/4_place.odb
 	python3 scripts/layout_figures.py --def $(FLOW_DIR)/4_place.def --lef $(LEFS) --max-slvt 32
 
-.PHONY: check-floorplan check-floorplan-bad figures
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-stages-bad figures
 
 # Delay of the pass-through bus from its first to its second stage, placed
 bus-crossing: $(FLOW_DIR)/4_place.odb

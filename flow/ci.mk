@@ -78,7 +78,7 @@ ci-released:
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad
 	$(MAKE) --no-print-directory synth floorplan pdn place
 	$(MAKE) --no-print-directory gate gate-bad
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-stages-bad
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(CI_SIGNOFF)-early
 	$(MAKE) --no-print-directory equiv
 

@@ -20,7 +20,8 @@ SCH64_POINTER := 63
 # and sources. Every stage, check and table of 1.0 then runs on the
 # derivative with the settings under flow/chonburi_sch64.
 SCH64_MAKE     = $(MAKE) --no-print-directory TOP=$(SCH64) FLOW_DIR=$(SCH64_FLOW) RTL_FILES="$(SCH64_RTL)" \
-    CHECK_DIR=$(SCH64_CHECKS) SIGNOFF_OUT=build/signoff/$(SCH64) XRESET_POINTER=$(SCH64_POINTER)
+    CHECK_DIR=$(SCH64_CHECKS) SIGNOFF_OUT=build/signoff/$(SCH64) XRESET_POINTER=$(SCH64_POINTER) \
+    FLOORPLAN_OPTIONS=--stage-boxes
 
 # The rules below stand only in the outer call
 ifneq ($(TOP),$(SCH64))

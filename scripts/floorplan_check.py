@@ -223,6 +223,30 @@ def check_band(check, design, sizes, band_height, stage_width, released=None):
     check.hold(not misplaced, "%d logic cells in the bus band, such as %s" % (len(misplaced), misplaced[:3]))
 
 
+# The bus stages at the ends of the band: every first-stage register in the
+# west stage box and every second-stage register in the east one
+def check_stages(check, design, sizes, band_height, stage_width):
+    core = design["core"]
+    bottom = core[1] + round((core[3] - band_height - core[1]) / 0.27 + 0.5) * 0.27
+    boxes = {"first": (core[0], core[0] + stage_width), "second": (core[2] - stage_width, core[2])}
+    patterns = {"first": r"u_fabric_pipe\.first_stage\[\d+\]", "second": r"u_fabric_pipe\.out_data\[\d+\]"}
+    sides = {"first": "west", "second": "east"}
+    for stage in ("first", "second"):
+        left, right = boxes[stage]
+        found = 0
+        outside = []
+        for name, (master, x, y, orient) in design["components"].items():
+            if not re.match(patterns[stage], unescape(name)) or "DF" not in master:
+                continue
+            found += 1
+            if x is None or x < left - 1e-3 or x + sizes[master][0] > right + 1e-3 or y < bottom - 1e-3:
+                outside.append(unescape(name))
+        check.hold(found > 0, "no %s-stage bus register found" % stage)
+        check.hold(not outside, "%d %s-stage registers outside the %s stage box, such as %s"
+                   % (len(outside), stage, sides[stage], outside[:3]))
+        print("stages: %d of %d %s-stage registers in the %s stage box" % (found - len(outside), found, stage, sides[stage]))
+
+
 # Scan inputs and ports that a net reaches, through buffers, inverters and
 # the scan output gates
 def reached(net, loads, components, output_of):
@@ -311,6 +335,8 @@ def main():
     parser.add_argument("--settings", default="flow/chonburi_sch", help="folder of the block's flow files")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--released", help="DEF of a released layout whose cells in the bus band an ECO keeps")
+    parser.add_argument("--stage-boxes", action="store_true",
+                        help="also require each bus stage's registers in its stage box")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -323,6 +349,8 @@ def main():
     check_pins(check, design)
     released = read_def(arguments.released)["components"] if arguments.released else None
     check_band(check, design, sizes, float(settings["band_height"]), float(settings["stage_width"]), released)
+    if arguments.stage_boxes:
+        check_stages(check, design, sizes, float(settings["band_height"]), float(settings["stage_width"]))
     lengths = check_chains(check, design)
 
     for fault in check.faults:

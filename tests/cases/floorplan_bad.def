@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 336474 137430 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 6154 BY 1 STEP 54 0 ;
 ROW ROW_492 asap7sc7p5t 2160 135000 N DO 6154 BY 1 STEP 54 0 ;
-COMPONENTS 11 ;
+COMPONENTS 13 ;
     - u_leaf_rt_curve.u_ram fakeram_256x128 + FIXED ( 17172 2160 ) FN ;
     - u_leaf_rt_state.u_ram fakeram_256x128 + FIXED ( 57240 2160 ) FN ;
     - u_leaf_ls_curve.u_ram fakeram_256x128 + FIXED ( 107460 2160 ) FN ;
@@ -18,6 +18,8 @@ COMPONENTS 11 ;
     - _000101_ AND2x2_ASAP7_75t_R + PLACED ( 120000 120150 ) N ;
     - u_intake.head_q\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 60000 100170 ) N ;
     - u_intake.head_q\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 62000 100170 ) N ;
+    - u_fabric_pipe.first_stage\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 150000 120150 ) N ;
+    - u_fabric_pipe.out_data\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 8000 120150 ) N ;
 END COMPONENTS
 PINS 4 ;
     - fab_in_data[0] + NET fab_in_data[0] + DIRECTION INPUT + USE SIGNAL
