@@ -287,6 +287,14 @@ place-probe: $(FLOW_DIR)/3_pdn.odb
 
 .PHONY: place-probe
 
+# The wire RC capacitance share of the check in RC_DIR, split between the
+# nets that cells of the bus band's groups drive and the rest, after make
+# check-rc and make place-probe on the same layout
+rc-band-split:
+	python3 scripts/rc_band_split.py --estimates $(RC_DIR) --cells $(PROBE_OUT)/cells_7_legalized.tsv
+
+.PHONY: rc-band-split
+
 # Abstract pins and covers against the pin plan and the final DEF, and the
 # timing models against the port budgets
 VIEW_CHECKED ?= $(VIEW_DIR)

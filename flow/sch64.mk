@@ -54,7 +54,7 @@ sch64-src: $(SCH64_SRC)/applied
 # ==============================================================================
 
 SCH64_STAGES := tech synth floorplan pdn place cts route eco finish views picture
-SCH64_CHECKS_RUN := gate gate-bad check-floorplan figures bus-crossing bus-crossing-routed place-probe equiv check-scan check-xreset check-rc layer-rc \
+SCH64_CHECKS_RUN := gate gate-bad check-floorplan figures bus-crossing bus-crossing-routed place-probe rc-band-split equiv check-scan check-xreset check-rc layer-rc \
     check-margins signoff-early
 
 $(addprefix sch64-,$(SCH64_STAGES) $(SCH64_CHECKS_RUN)): sch64-%: $(SCH64_SRC)/applied
