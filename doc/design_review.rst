@@ -354,6 +354,29 @@ table below.
      - The figures are corrected, and the derivative keeps the ceiling
        of 100,000 cells.
      - Synthesis and placed timing records of the derivative
+   * - R25-1
+     - The plan puts stage one of the bus at the west end of the band and
+       stage two at the east end (slice plan, section 14). The released
+       region script fences the first stage's input buffers and reset
+       gates but not its 576 registers, which the placer spreads along the
+       band: in the derivative's first layout their median x was 174 um
+       and none stood in the west stage box. The input paths then carry up
+       to 320 um of wire, up to 450 ps at placement, and the one wire RC
+       delay miss of that layout is one of them. Fencing the registers
+       failed four times at placement, at -211.7 ps to -645.8 ps on
+       ``clk_fabric``.
+     - high
+     - The derivative's region script adds the first stage's registers to
+       the west box, the second stage's reset gates to the east box and
+       the repeaters of the crossing to the band, and before legalization
+       takes out of each group every cell that does not belong to it. The
+       far moves came from repeaters that timing-driven placement made in
+       the west box's group and that setup repair then took along the
+       crossing, which legalization pulled back into the box.
+     - ``make sch64-check-floorplan`` (stage boxes, refused on a bad layout
+       by ``make check-floorplan-stages-bad``), ``make sch64-bus-crossing``
+       and ``make sch64-place-probe`` with run 25's first fence, on the
+       layout of run 26
 
 The tests of the five rows were run on the derivative in run 25, and their
 outcomes are these. The ``eligibility`` run passes with a worst refresh
@@ -385,3 +408,13 @@ and its bus crossing at placement is given in the plan, section 17.4.
    * - ``chonburi_sch64``, first synthesis
      - 76,413
      - 18,240
+
+R25-1 was found on the derivative's first layout (run 25) and fixed in run
+26. With run 25's first fence, ``make sch64-place-probe`` finds 29 cells
+moved more than 50 um by legalization, up to 286.2 um, and a placed
+``clk_fabric`` WNS of -645.8 ps. With the fix the largest move is 31.9 um,
+all 576 first-stage registers stand in the west box and all 576
+second-stage registers in the east box, the placed WNS is +13.5 ps
+(``clk_core``) and +196.4 ps (``clk_fabric``), and the wire RC delay
+target is met (0 of 200 paths beyond 5%). Releases 1.0 to 1.2 keep the
+released script and their layouts.

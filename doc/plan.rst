@@ -810,6 +810,19 @@ the west end of the band and stage two at the east end, and only bus
 repeaters, fabric clock buffers and north-edge pin buffers are placed in the
 band.
 
+In releases 1.0 to 1.2 this holds for the stages' buffers and reset gates
+but not for the first stage's registers. The released region script fences
+the first stage's input buffers and reset gates in the west stage box and
+the second stage with its output buffers in the east box, and its search
+stops at each stage's reset gate, so the 576 first-stage registers are
+placed freely. The placer keeps them out of the band's regions and spreads
+them along its south edge: in the derivative's first layout, which used
+the released script (run 25, section 3), their median x was 174 um, none
+stood in the west box, 109 stood within 40 um of the west edge and 101
+within 40 um of the east edge, and the input paths from ``fab_in_data``
+took up to 450 ps at placement. The derivative fences the registers too
+(section 17.6), so that in it the plan's statement holds for both stages.
+
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, stacked vias
 and a mesh on M8 and M9, with intermediate straps only where the drop requires
 them. IR drop is judged with feed points at the chip's bump pitch, and each
@@ -1169,3 +1182,29 @@ stay open: the capacitance figure for the cause of 1.0, and one bus input
 path beyond 5% for the cause of section 17.4. Holding the first-stage
 registers in the west stage box is the planned fix of the latter, and
 needs a legalization that keeps the crossing's repeaters in place.
+
+17.6 Bus stages at the ends of the band
+---------------------------------------
+
+The derivative's region script (``flow/chonburi_sch64/regions.tcl``) runs
+the released one and then adds the first stage's 576 registers to the west
+stage box, the second stage's 576 reset gates to the east stage box and
+the repeaters from the first stage onward to the band. Before
+legalization it also takes out of each region group every cell that does
+not belong to it. Timing-driven placement makes some of the crossing's
+repeaters in the west box's group, and setup repair then takes them along
+the crossing; without that step, legalization pulled them back into the
+west box across the band, by up to 288 um (run 26, section 2).
+
+In the derivative, both stages now stand where section 14 puts them: all
+576 first-stage registers in the west box (median x 14.5 um) and all 576
+second-stage registers in the east box, which ``make
+sch64-check-floorplan`` requires. The whole crossing then lies between the
+registers. At placement it takes a median of 426.1 ps and at most
+604.5 ps, with 210.2 ps of slack, and the input paths from
+``fab_in_data`` take 57.0 ps to 75.0 ps. Placed timing is +13.5 ps on
+``clk_core`` and +196.4 ps on ``clk_fabric``. With 1.0's layer values,
+which the derivative keeps, the wire RC delay target is met (0 of 200
+paths beyond 5%), and the capacitance share is 61.2% (run 26). Releases
+1.0 to 1.2 keep the released script and their layouts, with the first
+stage's registers placed freely (section 14).

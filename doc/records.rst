@@ -208,3 +208,14 @@ sign-off slack of +43.5 ps clears every floor, the highest being 27.2 ps.
 It started from the layer values and forecast factors of 1.0 and refitted
 them once on that layout, since its wire RC delay target missed (section 1
 and run 25).
+
+Its layout with the bus stages fenced (run 26) was derived again. The
+placement forecast of the 200 worst paths was never more hopeful than
+extraction (up to 51.0 ps more pessimistic), the global-route forecast at
+most 4.3 ps more hopeful, the slack rose 0.4 ps from the tree stage to the
+router's extraction, and sign-off came out 17.2 ps above the last-repair
+stage. The margins of 1.0 stand, and the sign-off slack of +43.2 ps clears
+every floor, the highest being 21.1 ps (``6_route``). On that layout the
+values of 1.0 meet the wire RC delay target (0 of 200 paths beyond 5%) and
+bring 61.2% of the long nets within 10%, against 60.3% with the refit, so
+the derivative went back to them.

@@ -313,6 +313,16 @@ record of the run describes.
      - 0
      - 24486
      - `r25_sch64_first_pass.rst <r25_sch64_first_pass.rst>`_
+   * - 26
+     - 9784ff5
+     - GDS, ``chonburi_sch64``
+     - +26.0
+     - 0
+     - +12.8
+     - 40
+     - 0
+     - 24627
+     - `r26_sch64_bus_stage.rst <r26_sch64_bus_stage.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
@@ -331,7 +341,8 @@ step; a fifth stopped in the route stage with five violations left.
 
 Run 25 is the first layout of the derivative ``chonburi_sch64`` in
 ``build/sch64/flow``, with its refitted layer values (layout B of the
-record).
+record). Run 26 is its layout with both bus stages fenced at the ends of
+the band and 1.0's layer values, which is the layout of release 2.0.
 
 The overflow and area of run 10 were not kept, since run 11 rebuilt the
 stages in the same folder before they were read.
