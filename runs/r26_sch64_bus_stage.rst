@@ -3,9 +3,9 @@
 .. Run 26: the derivative's first bus stage at the west end of the band
 .. ============================================================================
 
-===========================================================
+=============================================================
 Run 26: First Bus Stage of ``chonburi_sch64`` at the West End
-===========================================================
+=============================================================
 
 1. What was run
 ===============
