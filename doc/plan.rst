@@ -816,12 +816,16 @@ the first stage's input buffers and reset gates in the west stage box and
 the second stage with its output buffers in the east box, and its search
 stops at each stage's reset gate, so the 576 first-stage registers are
 placed freely. The placer keeps them out of the band's regions and spreads
-them along its south edge: in the derivative's first layout, which used
-the released script (run 25, section 3), their median x was 174 um, none
-stood in the west box, 109 stood within 40 um of the west edge and 101
-within 40 um of the east edge, and the input paths from ``fab_in_data``
-took up to 450 ps at placement. The derivative fences the registers too
-(section 17.6), so that in it the plan's statement holds for both stages.
+them along its south edge. In the 1.0 layout, which 1.2 keeps, their
+median x is 156.7 um, none stands in the west box, 120 stand within 40 um
+of the west edge and 94 within 40 um of the east edge, and the input paths
+from ``fab_in_data`` take up to 384.1 ps at placement and 309.6 ps routed
+(``make bus-crossing`` and ``make bus-crossing-routed`` on the 1.0 build,
+run 26). The derivative's first layout, which used the released script,
+was alike (run 25, section 3): median x 174 um, 109 and 101 registers
+within 40 um of the west and east edges, and input paths of up to 450 ps
+at placement. The derivative now fences the registers too (section
+17.6), so that in it the plan's statement holds for both stages.
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, stacked vias
 and a mesh on M8 and M9, with intermediate straps only where the drop requires

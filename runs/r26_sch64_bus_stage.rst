@@ -29,6 +29,9 @@ stage fenced at the west end of the band, at eight threads a stage in
   derivative's final layout, and its final DEF has the md5
   ``0ec908fd12e4ca38d601e41602d32e0d``. The same DEF came out at seven and
   at eight threads.
+- ``make bus-crossing`` and ``make bus-crossing-routed`` on the kept 1.0
+  build, whose final DEF has the release's md5, for the places of 1.0's
+  bus stages (section 4).
 - ``make sch64-views`` and ``make sch64-views-commit``, ``signoff run
   signoff/chonburi_sch64.toml`` and every own check of the derivative were
   run on that layout (sections 6 to 8).
@@ -220,6 +223,20 @@ and layout B's from run 25's record where it has them.
      - \-
      - \-
      - 31.9 um
+
+Release 1.0's layout, which 1.2 keeps, gives the figures below on the
+same measures. Its first-stage registers are spread as in layout A.
+
+.. code-block:: text
+
+   at placement
+   bus crossing: 576 registers, clock to data pin median 272.9 ps, worst 647.9 ps, worst slack 169.8 ps
+   bus stage: first stage 576 registers, x median 156.7 um, 120 within 40 um of the west edge, 94 of the east edge
+   bus ports: in, 576 paths, delay min 60.1 ps, max 384.1 ps, spread 324.0 ps
+   routed
+   bus crossing: 576 registers, clock to data pin median 281.4 ps, worst 661.6 ps, worst slack 164.5 ps
+   bus ports: in, 576 paths, delay min 74.4 ps, max 309.6 ps, spread 235.2 ps
+   bus ports: out, 576 paths, delay min 61.4 ps, max 98.7 ps, spread 37.3 ps
 
 With both stages at the ends of the band, the whole crossing lies between
 the registers, so its median rose by about 100 ps, while its worst fell by
