@@ -323,6 +323,16 @@ record of the run describes.
      - 0
      - 24627
      - `r26_sch64_bus_stage.rst <r26_sch64_bus_stage.rst>`_
+   * - 27
+     - 8468692
+     - Release, three levels
+     - +43.2
+     - 0
+     - +12.1
+     - \-
+     - 0
+     - \-
+     - `r27_release.rst <r27_release.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
@@ -342,7 +352,10 @@ step; a fifth stopped in the route stage with five violations left.
 Run 25 is the first layout of the derivative ``chonburi_sch64`` in
 ``build/sch64/flow``, with its refitted layer values (layout B of the
 record). Run 26 is its layout with both bus stages fenced at the ends of
-the band and 1.0's layer values, which is the layout of release 2.0.
+the band and 1.0's layer values, which is the layout of release 2.0. Run
+27 is the release run of 2.0 from a clean checkout, which rebuilt the
+final DEFs of 1.0, 1.2 and run 26; its figures are the derivative's
+sign-off slack at SS and FF, not a stage report's.
 
 The overflow and area of run 10 were not kept, since run 11 rebuilt the
 stages in the same folder before they were read.
