@@ -263,9 +263,10 @@ class was made before a flush took effect. The queue manager discards it and
 sends no head event for it. The scheduler clears its own generation bits on a
 core reset, so the queue manager clears its copies at the same time.
 
-Decisions leave through a two-entry buffer. A decision interval starts a
-decision only when the buffer holds at most one entry at the start of the
-interval.
+Decisions leave through a two-entry buffer. The eight ``clk_core`` cycles of
+a decision interval are named D0 to D7. An interval starts a decision only
+when the buffer holds at most one entry in D0, after any transfer on the edge
+that starts D0.
 
 5. Timing at the ports
 ======================
@@ -342,8 +343,8 @@ any event, decision or table command on the aggregate, or from the sweep. A
 refresh is requested when a summary promotes while classes are pending. A
 rebuilt summary is searched in the interval after the rebuild. Refreshes take
 the AUX slots that are left after the sweep, which takes every fourth
-interval, and after each write to ``TIME``, ``LEAF_CMD`` or ``AGG_CMD``,
-which takes one slot.
+interval, and after each write to ``TIME``, ``LEAF_CMD`` or ``AGG_CMD``
+that names an index in range, which takes one slot.
 
 Release 1.0 serves refreshes lowest-numbered aggregate first. A refreshed
 summary can be flagged again when its new next entry promotes while classes
@@ -464,9 +465,10 @@ refresh of every other one. It does not improve in 1.1, because it is set by
 one refresh in each of three intervals of four. The 1.0 figures of the last
 two rows are ``4 * NUM_AGGREGATES - 1`` intervals, the sweep's bound, which
 holds in both releases at any command rate. Each write to ``TIME``,
-``LEAF_CMD`` or ``AGG_CMD`` during a wait takes one refresh slot, so in 1.1
-the bound under commands depends on their rate, and the last row gives the
-most that the crossing allows.
+``LEAF_CMD`` or ``AGG_CMD`` that executes during a wait takes one refresh
+slot, so in 1.1 the bound under commands depends on their rate, and the last
+row gives the most that the crossing allows. The bound under commands holds
+for ``TIME`` writes within the limit of section 7.
 
 In HFSC, the real-time criterion meets every class's real-time service curve
 when the real-time curves together stay within the link rate, and each packet
@@ -532,7 +534,8 @@ stays the figure of the guarantee.
 The bound of section 5.4 depends on the number of aggregates ``N``, which
 ``PARAMS`` reads in bits 7:0. In the rotating order of releases 1.1 and
 1.2 and the derivative, the wait under any traffic, with commands at the
-densest rate of APB3 at 100 MHz, is the smallest ``W`` for which::
+densest rate of APB3 at 100 MHz and ``TIME`` writes within the limit of
+section 7, is the smallest ``W`` for which::
 
     W - ceil(W / 4) - ceil(W / 6) >= N
 
@@ -613,7 +616,8 @@ APB crossing.
      - 40 ns
      - Core state, event FIFO, decision buffer, summaries, status counters,
        time base and the runtime state of every class and aggregate. The
-       STAGE and RESULT registers read 0 afterwards. Class and aggregate
+       ``STAGE0`` to ``STAGE5``, ``RESULT0`` to ``RESULT9``, ``LEAF_CMD``
+       and ``AGG_CMD`` registers read 0 afterwards. Class and aggregate
        curves in the memories are kept. The APB side of the crossing is
        cleared too.
    * - ``rst_apb_n``
@@ -622,6 +626,10 @@ APB crossing.
    * - ``rst_fabric_n``
      - 4 ns
      - Both bus stages. ``fab_out_data`` is 0 until new data arrives.
+
+The clocks may run below their rated frequencies. The minimum lengths are for
+the rated clocks, and at a lower rate a reset must also last four cycles of
+the slowest clock that it reaches.
 
 The core enters reset on the second rising edge of ``clk_core`` after
 ``rst_core_n`` falls, and leaves it on the second rising edge after
@@ -634,10 +642,14 @@ reset. ``rst_core_n`` must not change within 100 ps of a rising edge of
 While the core domain is in reset, as seen through the synchronizer in the
 APB domain, every APB access to a core register completes at once with
 ``apb_pslverr`` high and ``apb_prdata`` 0. An access that is in flight when
-either reset asserts completes with ``apb_pslverr`` high, or not at all if
-``rst_apb_n`` asserts, and its write executes at most once. Every access that
-completes without error executes exactly once. While ``rst_apb_n`` is low,
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0.
+either reset asserts, as seen in the APB domain two rising edges of
+``clk_apb`` after the pin falls, completes with ``apb_pslverr`` high, or not
+at all if ``rst_apb_n`` asserts, and its write executes at most once. Every
+access that completes without error executes exactly once. While
+``rst_apb_n`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
+held at 0. The APB domain leaves reset on the second rising edge of
+``clk_apb`` after ``rst_apb_n`` rises, and an access set up before that edge
+is answered after it, with wait states.
 
 7. APB registers
 ================
@@ -672,7 +684,9 @@ read. The register map is given in the table below.
      - RW
      - core
      - Read: time of the current interval. Write: time of the next
-       interval (plan, section 5.2).
+       interval (plan, section 5.2). While any class state is valid, the
+       ``TIME`` writes must keep the time base within 2^28 of the time that
+       it would have without them, modulo 2^32.
    * - 0x0014
      - ``PARAMS``
      - RO
@@ -683,7 +697,7 @@ read. The register map is given in the table below.
      - ``EVT_COUNT``
      - RO
      - core
-     - Events accepted, wrapping
+     - Events accepted, dropped ones included, wrapping
    * - 0x001C
      - ``EVT_DROPPED``
      - RO
@@ -837,7 +851,8 @@ register is given in the table below.
    * - A ``TIME`` write and traffic
      - The new time applies from the interval after the one in which the
        write executes. Which interval that is, relative to events in flight,
-       is free.
+       is free. Summaries built before the write keep the classes that they
+       list as eligible until they are rebuilt.
    * - APB read of a status register and traffic
      - Returns the value when the core executes the access. The order is
        free.

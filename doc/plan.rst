@@ -261,6 +261,14 @@ value in interval ``k``. A ``TIME`` write that executes in interval ``k``
 sets ``now(k + 1)`` to the written value. The time base can so be moved next
 to the wrap point in a short test.
 
+While any class state is valid, the ``TIME`` writes must keep the time base
+within 2^28 of the time that it would have without them, modulo 2^32. Without
+writes, an eligible time or deadline leads ``now`` by at most about 2^29, and
+the sweep holds its lag to 2^30 plus one sweep period (section 10.2). Writes
+within the limit move ``now`` against these times by at most 2^29 either way,
+so each stays within 2^31 of ``now`` and the compares of section 4 stay
+valid.
+
 5.3 Operation group
 -------------------
 
@@ -562,12 +570,13 @@ index, pairing entries ``2j`` and ``2j + 1`` at each level, with ties going to
 the lower index. They take two levels per cycle in D0 to D2, and their results
 are registered at the end of D2.
 
-The interval makes a decision when the decision buffer held at most one entry
-at the start of D0, and either search found an entry. A real-time result wins
-over a link-sharing one. The winner is the real-time summary's best class, or
-the link-sharing summary's least-``vt`` class. A flush of the winner in EVT1 or
-EVT2 of the same interval suppresses the decision. DEC reads the winner's rows
-in D3 and registers the decision at the end of D4.
+The interval makes a decision when the decision buffer holds at most one entry
+in D0, after any transfer on the edge that starts D0, and either search found
+an entry. A real-time result wins over a link-sharing one. The winner is the
+real-time summary's best class, or the link-sharing summary's least-``vt``
+class. A flush of the winner in EVT1 or EVT2 of the same interval suppresses
+the decision. DEC reads the winner's rows in D3 and registers the decision at
+the end of D4.
 
 An enqueue to an idle class is issued as EVT1 when it is accepted on the
 edge that starts D0, as EVT2 when it is accepted on the edge that starts D1,
