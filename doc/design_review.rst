@@ -13,7 +13,9 @@ was then fixed, and the table names the testbench run (``+test=NAME``) or the
 flow run that covers each case. A second review of the plan, with the same
 method, gave the cases of section 3. The plan of release 1.1, the refresh
 order ECO, was reviewed the same way, and its cases are given in section 4.
-The cases of the derivative of 64 aggregates are given in section 5.
+The cases of the derivative of 64 aggregates are given in section 5. The
+cases of the flush and activation repair of releases 1.3 and 2.1 are given
+in section 6.
 
 2. First Review
 ===============
@@ -418,3 +420,70 @@ second-stage registers in the east box, the placed WNS is +13.5 ps
 (``clk_core``) and +196.4 ps (``clk_fabric``), and the wire RC delay
 target is met (0 of 200 paths beyond 5%). Releases 1.0 to 1.2 keep the
 released script and their layouts.
+
+6. Flush and Activation Review
+==============================
+
+The findings below were shown by failing cases at the ports of 1.2 and of
+the derivative, and on the layouts of every level. They are given in the
+table below, and the fixes are those of releases 1.3 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - A decision made before two flushes of its class is taken as
+       current. With ``dec_ready`` low, a decision of class 169 (100 bytes,
+       generation 0) waits in the buffer while the queue manager sends a
+       flush, an enqueue, a second flush and an enqueue of 300 bytes. Its
+       copy is back at 0, so it takes 0x006A4064 for the 300-byte packet.
+       With ``dec_ready`` high, flushes that wait in the event FIFO behind
+       other events let the slice go on deciding the class with the old
+       generation, and 0x00630066 is taken after both flushes were sent.
+       A one-bit generation cannot tell one flush from two.
+     - high
+     - The slice makes no decision of a class while a flush of it waits in
+       the event FIFO at the start of D3. A flush accepted while a decision
+       of its class is buffered or on its way in marks that decision stale,
+       and ``evt_ready`` stays low until every stale decision has been
+       taken, so at most one flush lies between a decision and its
+       transfer (interface, section 4).
+     - ``+test=events`` (both inputs, input B at 16 offsets), refused on
+       the sources of 1.2 by ``make eco1-fix-before``
+   * - R13-2
+     - A class first written by an operation that does not activate it is
+       not eligible when activated. A rejected enqueue made the class state
+       valid and stored ``e``, ``d``, ``b`` and ``vt`` as 0, and the next
+       activation took the zeros for a history at time 0. With ``TIME`` at
+       0x9B00_0000, ``e`` stayed 0, later than now in modulo order, and the
+       first decision of class 150 was 0x006583E8 by link sharing, while a
+       class with the same curve got a real-time decision.
+     - high
+     - A history bit in ``u_leaf_rt_state``, set by the first activation,
+       keeps ``e``, ``d``, ``b`` and ``vt`` at 0 until then, so that
+       activation takes the branch of a class with no history (plan,
+       sections 6 and 8.4).
+     - ``+test=activation``, refused on the sources of 1.2 by ``make
+       eco1-fix-before``
+   * - R13-3
+     - The bus band rule (plan, section 14) was judged only on the placed
+       database, and the check of 1.1 and 1.2 passed every cell that stood
+       where 1.0 had placed it. Setup repair in 1.0's clock tree stage
+       rebuilt 103 of the second stage's reset gates into the band's group,
+       and legalization put them in the band's lowest rows, with one
+       inverter of the stage reset.
+     - medium
+     - ``make check-band`` judges the last database before fill of every
+       level and passes no cell for where an earlier layout put it. Bus
+       repeaters, ``clk_fabric`` buffers and the buffers of the north pins
+       are traced through the nets. Releases 1.3 and 2.1 fence both bus
+       stages at the ends of the band, which keeps the reset gates in the
+       east box.
+     - ``make check-band``, ``eco1-check-band`` and ``sch64-check-band``,
+       refused on a bad layout by ``make check-band-bad``

@@ -12,11 +12,16 @@ Everything that is visible at the ports and registers is given here. The
 scheduling rules behind the decisions are given in the slice plan, sections 5
 to 10. Releases 1.0 and 1.1 differ at the ports and registers only in the
 ``ID`` register (section 7) and the real-time service bound (section 5.4).
+Release 1.3 differs from 1.2 in ``ID``, in the decisions that it withholds
+and the events that it holds back around a flush (section 4), and in the
+times of a class before its first activation (section 3).
 
-The derivative ``chonburi_sch64`` is release 1.2 built with 64 aggregates
-(256 classes). It has the ports, function and ``ID`` of 1.2, and differs
-from it only in ``PARAMS`` (section 7), the service bound (section 5.5) and
-the indices that are out of range (sections 3 and 7).
+The derivative ``chonburi_sch64`` is the function of the latest release of
+48 aggregates built with 64 aggregates (256 classes): release 2.0 that of
+1.2, release 2.1 that of 1.3. It has the ports, function and ``ID`` of its
+counterpart, and differs from it only in ``PARAMS`` (section 7), the service
+bound (section 5.5) and the indices that are out of range (sections 3 and
+7).
 
 2. Ports
 ========
@@ -231,6 +236,15 @@ backlogged and the length of its oldest undecided packet has been recorded.
 A class whose oldest undecided packet has no recorded length waits for the
 head event that records it.
 
+The first event of a class after a core reset, whatever its outcome, makes
+the class state valid, so that ``q``, ``u``, the recorded lengths, the
+generation bit and the counters read back as the table leaves them. The
+eligible time, deadline and virtual time of the class and its first-segment
+bytes left are set only by its first activation after the reset, which
+starts the class with no service history (plan, section 8.4). Until then they
+read as 0. A rejected enqueue, an ignored head event or a flush therefore
+leaves them unset in a class that has not yet been activated.
+
 4. Decision word
 ================
 
@@ -261,7 +275,28 @@ The fields of a decision word are given in the table below.
 A decision whose generation differs from the queue manager's copy for that
 class was made before a flush took effect. The queue manager discards it and
 sends no head event for it. The scheduler clears its own generation bits on a
-core reset, so the queue manager clears its copies at the same time.
+core reset, so the queue manager clears its copies at the same time. A
+decision taken on the same edge as a flush of its class is taken before the
+flush, and is compared with the copy from before the toggle.
+
+A one-bit generation tells a decision made before a flush from a current one
+only when a single flush of the class lies between the decision and its
+transfer. The slice keeps to that in two ways:
+
+* It makes no decision of a class while a flush of that class waits in the
+  event FIFO at the start of D3 or stands in the interval's event operations.
+  The interval then makes no decision.
+* A flush accepted while a decision of its class waits in the decision
+  buffer, or is being made from the edge that ends D3 to the edge on which it
+  enters the buffer, makes that decision stale, unless the decision is
+  taken on the same edge. From the next cycle ``evt_ready`` stays low until
+  every stale decision has been taken. Stale decisions are delivered
+  unchanged.
+
+A decision made before a flush therefore always reaches the queue manager
+with a generation that differs from its copy. The event port can wait for a
+decision to be taken, so the queue manager must never hold ``dec_ready`` low
+while it waits for ``evt_ready``.
 
 Decisions leave through a two-entry buffer. The eight ``clk_core`` cycles of
 a decision interval are named D0 to D7. An interval starts a decision only
@@ -278,8 +313,9 @@ The slice makes at most one decision per interval of eight ``clk_core``
 cycles. One class alone, or any set of classes, sustains one decision per
 interval when ``dec_ready`` stays high and the queue manager presents the head
 event for each decision within two ``clk_core`` cycles of taking it. The
-event port accepts an event in every cycle while its 16-entry FIFO has room,
-and the slice serves at least two events per interval sustained.
+event port accepts an event in every cycle while its 16-entry FIFO has room
+and no stale decision waits to be taken (section 4), and the slice serves at
+least two events per interval sustained.
 
 5.2 Latency
 -----------
@@ -586,8 +622,8 @@ the RTL and were not simulated.
      - 8,192 time units (569 ns, 7.1 kB)
      - 11,008 time units (764 ns, 9.6 kB)
 
-Release 1.2 and the derivative read the same ``ID``, so ``ID`` alone no
-longer tells which bound applies. A queue manager must read both ``ID`` and
+Each release of the derivative reads the same ``ID`` as its counterpart of
+48 aggregates, so ``ID`` alone does not tell which bound applies. A queue manager must read both ``ID`` and
 ``PARAMS`` and take the bound for the ``N`` that ``PARAMS`` reads. One that
 is sized from ``ID`` alone takes the 738 ns of 48 aggregates and falls short
 by 249 ns at 64.
@@ -672,8 +708,8 @@ read. The register map is given in the table below.
      - ``ID``
      - RO
      - APB
-     - Constant 0x5343_4801 in release 1.0, 0x5343_4802 in releases 1.1 and 1.2
-       and in the derivative
+     - Constant 0x5343_4801 in release 1.0, 0x5343_4802 in releases 1.1, 1.2
+       and 2.0, 0x5343_4803 in releases 1.3 and 2.1
    * - 0x0004
      - ``STATUS``
      - RO
@@ -837,13 +873,16 @@ register is given in the table below.
      - The decision is chosen from the state at the start of the interval. The
        events' updates of ``q``, ``u`` and the recorded lengths apply before
        the decision's update, so a length that the events record becomes the
-       new head. A flush in the interval's event operations suppresses the
-       decision, and the interval makes none.
+       new head. A flush in the interval's event operations, or waiting in
+       the event FIFO at the start of D3, suppresses the decision, and the
+       interval makes none.
    * - Events and a decision on classes of one aggregate in one interval
      - Each writes only its own fields over the newest copy of the shared
        rows. No update is lost.
    * - Flush with decisions of the class in the decision buffer
-     - The buffered decisions are delivered with the old generation bit.
+     - The buffered decisions are delivered unchanged with the old
+       generation bit, and ``evt_ready`` stays low until they are taken
+       (section 4).
    * - A class write and events or decisions of that class
      - The order is free. The write executes exactly once, in one interval,
        and updates computed after that interval use the new curve. Both slope

@@ -354,8 +354,8 @@ The class rows are given in the table below.
      - ``is``, enable, real-time enable
      - configuration
    * - ``u_leaf_rt_state``
-     - 23:0, 55:24
-     - bytes left ``b``, real-time bytes served
+     - 23:0, 55:24, 56
+     - bytes left ``b``, real-time bytes served, history
      - runtime
    * - ``u_leaf_ls_state``
      - 31:0, 63:32, 79:64, 95:80
@@ -426,7 +426,15 @@ flip-flops, cleared by the core reset. A runtime field read while its flag is
 clear is taken as 0, and the first operation that writes the class or
 aggregate sets the flag and writes every runtime field of it. Curves therefore
 survive a core reset, no memory sweep is needed, and power-up contents never
-reach a decision. The counters of ``u_leaf_ls_state`` wrap, except the
+reach a decision.
+
+A class's ``e``, ``d``, ``vt`` and ``b`` belong to its service history, which
+starts at its first activation. The history bit of ``u_leaf_rt_state`` is set
+by that activation and kept by every later write. While it is clear these
+four fields are read as 0 and written as 0, so an operation that makes the
+state valid without activating the class (a rejected enqueue, an ignored head
+event or a flush) leaves no times that a later activation could take for a
+history. The counters of ``u_leaf_ls_state`` wrap, except the
 rejected and ignored counts, which saturate.
 
 7. Class State
@@ -453,7 +461,8 @@ and ``n`` 1 or more). They are cleared by the core reset.
 --------------------
 
 An event is accepted into a 16-entry FIFO. ``evt_ready`` is high while the
-FIFO holds fewer than 16 entries and the core is out of reset. An event that is
+FIFO holds fewer than 16 entries, no stale decision waits in the decision
+buffer (section 9.2) and the core is out of reset. An event that is
 dropped (interface, section 3) is counted and not stored. An event accepted on
 a rising edge can be issued in the cycle that follows that edge.
 
@@ -499,7 +508,7 @@ maximum of their inverses, so the new deadline needs no divider. With ``h``
 the head length, ``e0``, ``d0`` and ``b0`` the stored values, and ``t`` the
 time ``now(k)``::
 
-    if the class state is not valid:
+    if the class has no history (section 6):
         e = t
         b = x
         d = t + seg(h, x)
@@ -520,8 +529,8 @@ set and ``d`` waits for section 8.5. The segments use the class's ``seg`` with
 
 The virtual time is raised to at least ``vmin_a``::
 
-    vt = vmin_a    if the state is not valid, or vmin_a is later than vt
-    vt = 0         if the state is not valid and vmin_a is absent
+    vt = vmin_a    if the class has no history, or vmin_a is later than vt
+    vt = 0         if the class has no history and vmin_a is absent
     vt unchanged   otherwise
 
 If no class of the aggregate was active in ``S(k)``, the aggregate is
@@ -574,9 +583,19 @@ The interval makes a decision when the decision buffer holds at most one entry
 in D0, after any transfer on the edge that starts D0, and either search found
 an entry. A real-time result wins over a link-sharing one. The winner is the
 real-time summary's best class, or the link-sharing summary's least-``vt``
-class. A flush of the winner in EVT1 or EVT2 of the same interval suppresses
-the decision. DEC reads the winner's rows in D3 and registers the decision at
-the end of D4.
+class. A flush of the winner in EVT1 or EVT2 of the same interval, or in the
+event FIFO at the start of D3, suppresses the decision. A flag for each FIFO
+entry marks the flushes, and their classes are compared with the winner. DEC
+reads the winner's rows in D3 and registers the decision at the end of D4.
+
+A flush accepted while a decision of its class waits in the decision buffer
+marks that entry stale, unless the entry is taken on the same edge. A flush
+accepted on the edge that ends D3 or D4 of an interval whose decision is of
+its class marks the decision as it enters the buffer. While any mark is set,
+``evt_ready`` is low, and a mark leaves with its entry. A stale decision thus
+meets at most one flush of its class before the queue manager takes it, and
+its one-bit generation differs from the queue manager's copy (interface,
+section 4).
 
 An enqueue to an idle class is issued as EVT1 when it is accepted on the
 edge that starts D0, as EVT2 when it is accepted on the edge that starts D1,
