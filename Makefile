@@ -9,15 +9,19 @@ FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
+# Layout scripts and settings of the block, by default those of its top
+BLOCK     ?= flow/$(TOP)
+
 TECH      := $(FLOW_DIR)/tech/platform.tcl
 KIT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ESTIMATE_RULES := $(FLOW_DIR)/tech/estimate.rules
-ESTIMATE_SCALE := flow/$(TOP)/estimate_scale.tcl
+ESTIMATE_SCALE := $(BLOCK)/estimate_scale.tcl
 NETLIST   := $(FLOW_DIR)/synth/$(TOP).v
 
 # The layout scripts find their inputs through these
 export FLOW_DIR
 export FLOW_BLOCK   = $(TOP)
+export FLOW_BLOCK_DIR = $(BLOCK)
 export FLOW_SDC     = $(FUNC_SDC)
 export FLOW_TECH    = $(TECH)
 export FLOW_NETLIST = $(NETLIST)
@@ -39,7 +43,6 @@ include flow/signoff.mk
 # differ, so its time stamp follows the content and not the file dates.
 # Each call writes a temporary list of its own, so that two targets can run
 # at once.
-BLOCK        := flow/$(TOP)
 LAYOUT_LIB   := flow/lib/common.tcl $(BLOCK)/setup.tcl $(wildcard $(BLOCK)/layer_rc.tcl) $(FLOW_ESTIMATE) $(ESTIMATE_RULES)
 INPUTS_tech      := flow/tech/setup.tcl
 INPUTS_synth     := $(TECH) tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
@@ -227,7 +230,7 @@ FLOORPLAN_OPTIONS ?=
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/floorplan_check.py --netlist $(NETLIST) --placed $(FLOW_DIR)/4_place.def --lef $(LEFS) \
-	    $(FLOORPLAN_OPTIONS)
+	    --settings $(BLOCK) $(FLOORPLAN_OPTIONS)
 
 # The same check on a layout that breaks the targets, which it must refuse
 check-floorplan-bad:
@@ -251,7 +254,25 @@ check-floorplan-stages-bad:
 figures: $(FLOW_DIR)/4_place.odb
 	python3 scripts/layout_figures.py --def $(FLOW_DIR)/4_place.def --lef $(LEFS) --max-slvt 32
 
-.PHONY: check-floorplan check-floorplan-bad check-floorplan-stages-bad figures
+# Cells in the bus band of the last layout before fill
+check-band: $(FLOW_DIR)/6_eco.odb
+	python3 scripts/band_check.py --def $(FLOW_DIR)/6_eco.def --lef $(LEFS) --settings $(BLOCK)
+
+# The same check on a band that holds a register, logic gates, buffers of
+# core nets and a tie cell, which it must refuse, and on the same layout
+# with those cells moved to a core row, which it must pass
+check-band-bad:
+	@mkdir -p $(FLOW_DIR)
+	python3 scripts/band_check.py --def tests/cases/band_bad.def --lef $(LEFS) > $(FLOW_DIR)/band_bad.log; \
+	    status=$$?; cat $(FLOW_DIR)/band_bad.log; test $$status -eq 1
+	grep -q "FAIL 1 registers in the bus band" $(FLOW_DIR)/band_bad.log
+	grep -q "FAIL 2 logic gates in the bus band" $(FLOW_DIR)/band_bad.log
+	grep -q "FAIL 1 buffers of core nets in the bus band" $(FLOW_DIR)/band_bad.log
+	grep -q "FAIL 1 tie cells in the bus band" $(FLOW_DIR)/band_bad.log
+	sed -f tests/cases/band_clean.sed tests/cases/band_bad.def > $(FLOW_DIR)/band_clean.def
+	python3 scripts/band_check.py --def $(FLOW_DIR)/band_clean.def --lef $(LEFS)
+
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-stages-bad check-band check-band-bad figures
 
 # Delay of the pass-through bus from its first to its second stage, placed
 bus-crossing: $(FLOW_DIR)/4_place.odb
@@ -407,7 +428,7 @@ check-scan-bad:
 # ------------------------------------------------------------------------------
 
 XRESET_NETLIST ?= $(FLOW_DIR)/6_final.v
-XRESET_SOURCES ?= $(CELL_MODELS) $(XRESET_NETLIST)
+XRESET_SOURCES ?= $(CELL_MODELS) $(XRESET_NETLIST) $(XRESET_SOURCES_MORE)
 XRESET_DIR     ?= $(CHECK_DIR)/xreset
 XRESET_CYCLES  ?= 400
 XRESET_RTL     ?= $(or $(RTL_FILES),rtl/sch_pkg.sv $(filter-out rtl/sch_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -540,16 +561,10 @@ check-margins-bad:
 .PHONY: check-margins check-margins-bad
 
 # ==============================================================================
-# Refresh order ECO
+# Releases of 48 aggregates after 1.0
 # ==============================================================================
 
 include flow/eco1.mk
-
-# ==============================================================================
-# Own checks of the ECO
-# ==============================================================================
-
-include flow/eco1_checks.mk
 
 # ==============================================================================
 # Mutant proofs

@@ -55,32 +55,47 @@ gate-bad: $(FLOW_DIR)/4_place.odb
 
 CI_SIGNOFF ?= build/signoff-ci
 
-# The released levels and the derivative run side by side, each with its
-# own share of the cores, and the run fails if either does.
-CI_THREADS_SCH64 ?= 7
+# The three levels run side by side, each with its own share of the cores,
+# and the run fails if any does.
+CI_THREADS       ?= 5
+CI_THREADS_ECO1  ?= 5
+CI_THREADS_SCH64 ?= 5
 
 ci:
 	@mkdir -p build
+	$(MAKE) --no-print-directory eco1-src sch64-src
 	$(MAKE) --no-print-directory ci-sch64 THREADS=$(CI_THREADS_SCH64) > build/ci-sch64.log 2>&1 & derivative=$$!; \
-	    $(MAKE) --no-print-directory ci-released; released=$$?; \
+	    $(MAKE) --no-print-directory ci-eco1 THREADS=$(CI_THREADS_ECO1) > build/ci-eco1.log 2>&1 & latest=$$!; \
+	    $(MAKE) --no-print-directory ci-released THREADS=$(CI_THREADS); released=$$?; \
+	    wait $$latest; latest_status=$$?; \
 	    wait $$derivative; status=$$?; \
+	    echo "ci: latest release of 48 aggregates, from build/ci-eco1.log:"; cat build/ci-eco1.log; \
 	    echo "ci: derivative $(SCH64), from build/ci-sch64.log:"; cat build/ci-sch64.log; \
-	    test $$released -eq 0 && test $$status -eq 0
+	    test $$released -eq 0 && test $$latest_status -eq 0 && test $$status -eq 0
 
-# Sources, bench, coverage and mutants of both releases, the proofs of the
-# surviving mutants, the flow to placement, its checks and the early
-# sign-off run, stopping at the first failure. The equivalence proof is the
-# longest step, so it runs last.
+# Sources, bench, coverage and mutants of 1.0, the proofs of the surviving
+# mutants, the flow to placement, its checks and the early sign-off run,
+# stopping at the first failure. The equivalence proof is the longest step,
+# so it runs last.
 ci-released:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)-$(ECO1)
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad
 	$(MAKE) --no-print-directory synth floorplan pdn place
 	$(MAKE) --no-print-directory gate gate-bad
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-stages-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-stages-bad check-band-bad
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out $(CI_SIGNOFF)-early
 	$(MAKE) --no-print-directory equiv
+
+# The same for the latest release of 48 aggregates, from its own synthesis
+# in its own build folder
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)-$(ECO1)
+	$(MAKE) --no-print-directory eco1-fix-before eco1-fix-after
+	$(MAKE) --no-print-directory eco1-synth eco1-floorplan eco1-pdn eco1-place
+	$(MAKE) --no-print-directory eco1-gate eco1-check-floorplan
+	signoff run signoff/$(ECO1).toml -j $(THREADS) --early $(ECO1_FLOW)/4_place.def --out $(CI_SIGNOFF)-$(ECO1)-early
+	$(MAKE) --no-print-directory eco1-equiv
 
 # The same for the derivative, whose flow runs in its own build folder
 ci-sch64:
@@ -91,4 +106,4 @@ ci-sch64:
 	signoff run signoff/$(SCH64).toml -j $(THREADS) --early $(SCH64_FLOW)/4_place.def --out $(CI_SIGNOFF)-$(SCH64)-early
 	$(MAKE) --no-print-directory sch64-equiv
 
-.PHONY: ci ci-released ci-sch64
+.PHONY: ci ci-released ci-eco1 ci-sch64

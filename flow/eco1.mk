@@ -1,12 +1,12 @@
 # ==============================================================================
 # eco1.mk
-# Refresh order ECO on the routed 1.0 database
+# Releases of 48 aggregates after 1.0
 # ==============================================================================
 
 ECO1         := $(TOP)_eco1
 ECO1_DIR     := build/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/rtl.patch eco/model.patch $(wildcard eco/tb.patch)
+ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch fix/rtl.patch $(wildcard fix/model.patch fix/tb.patch)
 ECO1_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh tb/scan/*.sv))
 
 # ==============================================================================
@@ -33,30 +33,7 @@ eco1-src: $(ECO1_SRC)/applied
 .PHONY: eco1-src
 
 # ==============================================================================
-# Synthesis of the patched sources
-# ==============================================================================
-
-ECO1_FLOW    := $(ECO1_DIR)/flow
-ECO1_RTL      = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-ECO1_NETLIST := $(ECO1_FLOW)/synth/$(TOP).v
-
-INPUTS_eco1_synth := $(TECH) tools/synth.tcl $(FUNC_SDC) $(ECO1_SRC)/applied $(ECO1_PATCHES)
-
-# A call of the released stages in the ECO's folder (the finish below) has
-# rules of its own there, so the ECO's rules stand only in the outer call.
-ifneq ($(FLOW_DIR),$(ECO1_FLOW))
-
-$(ECO1_NETLIST): $(ECO1_DIR)/eco1_synth.sum
-	@$(call synth_run,$(ECO1_FLOW)/synth,$(ECO1_RTL))
-
-eco1-synth: $(ECO1_NETLIST)
-
-endif
-
-.PHONY: eco1-synth
-
-# ==============================================================================
-# Bench figures before and after the ECO
+# Bench figures before and after the refresh order change
 # ==============================================================================
 
 ECO1_BENCH   := $(ECO1_DIR)/bench
@@ -134,148 +111,108 @@ eco1-bench-bad: $(ECO1_SRC)/applied
 	grep -q "BENCH FAIL .*ports differ from the model" $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/run/apb.log
 	! grep -q "^BENCH PASS" $(ECO1_BENCH)/$(ECO1_BAD_MODEL)/run/apb.log
 
-.PHONY: eco1-before eco1-after eco1-bench-bad
-
 # ==============================================================================
-# Cones of the changed registers
+# Tests of the flush and activation repair on the design before it
 # ==============================================================================
 
-ECO1_BLOCK   := flow/$(ECO1)
-ECO1_CONES   := $(ECO1_FLOW)/eco1_cones.tsv
-ECO1_LIBERTY  = $(shell echo 'source $(TECH); puts $$::tech(lib_slow)' | tclsh)
+# The bench and model of 1.3 on the sources of 1.2, with the 1.2 ID. The
+# tests of both faults must fail there with their own messages.
+ECO1_UNFIXED := $(ECO1_BENCH)/unfixed
 
-ifneq ($(FLOW_DIR),$(ECO1_FLOW))
-
-# Files written beside the netlists that name them
-$(FLOW_DIR)/synth/registers.tsv: $(NETLIST)
-$(ECO1_FLOW)/synth/registers.tsv: $(ECO1_NETLIST)
-
-INPUTS_eco1_cones  := $(ECO1_NETLIST) $(ECO1_FLOW)/synth/registers.tsv $(NETLIST) $(FLOW_DIR)/synth/registers.tsv \
-                      $(TECH) scripts/eco_cones.py $(ECO1_BLOCK)/settings.tcl
-
-# The cones of the changed registers, after a comparison of every other
-# endpoint between the released and the changed netlist. Words: settings,
-# cone table.
-eco1_cones = python3 scripts/eco_cones.py --new $(ECO1_NETLIST) --new-registers $(ECO1_FLOW)/synth/registers.tsv \
-    --old $(NETLIST) --old-registers $(FLOW_DIR)/synth/registers.tsv --settings $(1) \
-    --lef $(LEFS) --liberty $(ECO1_LIBERTY) --output $(2)
-
-$(ECO1_CONES): $(ECO1_DIR)/eco1_cones.sum
+$(ECO1_UNFIXED)/applied: $(ECO1_DIR)/eco1_src.sum
+	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	$(call eco1_cones,$(ECO1_BLOCK)/settings.tcl,$@)
+	cp -r rtl model tb $(@D)/
+	for patch in $(filter-out fix/rtl.patch,$(ECO1_PATCHES)); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+	sed -i "s/SLICE_ID = 32'h5343_4803;/SLICE_ID = 32'h5343_4802;/" $(@D)/tb/$(BENCH_TOP).sv
+	grep -q "SLICE_ID = 32'h5343_4802;" $(@D)/tb/$(BENCH_TOP).sv
+	@touch $@
 
-# The same comparison with one changed register left off the list, which
-# it must refuse without writing a table
-ECO1_CONES_BAD := $(ECO1_DIR)/cones_bad
+# One run of the bench in the simulator. Words: source folder, run folder,
+# test, more plusargs.
+eco1_test = mkdir -p $(2) && $(call sim_bench,$(2)/$(3).log,$(BENCH_TOP),$(1)/tb,$(BENCH_MODELS) \
+    $(addprefix $(1)/,$(RTL_FILES)) $(1)/model/sch_model.sv $(1)/tb/$(BENCH_TOP).sv,+test=$(3) $(4) +period_ns=$(CORE_PERIOD))
 
-eco1-cones-bad: $(INPUTS_eco1_cones)
-	@rm -rf $(ECO1_CONES_BAD)
-	@mkdir -p $(ECO1_CONES_BAD)
-	sed -f tests/cases/eco1_register_unlisted.sed $(ECO1_BLOCK)/settings.tcl > $(ECO1_CONES_BAD)/settings.tcl
-	! cmp -s $(ECO1_BLOCK)/settings.tcl $(ECO1_CONES_BAD)/settings.tcl
-	! $(call eco1_cones,$(ECO1_CONES_BAD)/settings.tcl,$(ECO1_CONES_BAD)/cones.tsv) > $(ECO1_CONES_BAD)/check.log
-	grep "FAIL" $(ECO1_CONES_BAD)/check.log
-	grep -q "^eco cones: FAIL 1 cones differ outside the listed registers, such as \['u_apb.rdata_reg\[1\]" \
-	    $(ECO1_CONES_BAD)/check.log
-	test ! -e $(ECO1_CONES_BAD)/cones.tsv
+eco1-fix-before: $(ECO1_UNFIXED)/applied
+	-$(call eco1_test,$(ECO1_UNFIXED),$(ECO1_BENCH)/unfixed_run,events,+seed=2)
+	-$(call eco1_test,$(ECO1_UNFIXED),$(ECO1_BENCH)/unfixed_run,activation)
+	@grep -h "BENCH FAIL" $(ECO1_BENCH)/unfixed_run/events.log $(ECO1_BENCH)/unfixed_run/activation.log | head -8
+	grep -q "BENCH FAIL .*stale decision taken as current: 0x006a4064 of class 169" $(ECO1_BENCH)/unfixed_run/events.log
+	grep -q "BENCH FAIL .*activation after a rejected enqueue: first decision of class 150 is 0x006583e8 by link sharing" \
+	    $(ECO1_BENCH)/unfixed_run/activation.log
 
-eco1-cones: $(ECO1_CONES)
+# The same runs on the repaired sources, which must pass
+eco1-fix-after: $(ECO1_SRC)/applied
+	-$(call eco1_test,$(ECO1_SRC),$(ECO1_BENCH)/fixed_run,events,+seed=2)
+	-$(call eco1_test,$(ECO1_SRC),$(ECO1_BENCH)/fixed_run,activation)
+	grep "^BENCH" $(ECO1_BENCH)/fixed_run/events.log | tail -1 | grep -q "^BENCH PASS"
+	grep "^BENCH" $(ECO1_BENCH)/fixed_run/activation.log | tail -1 | grep -q "^BENCH PASS"
+	! grep -q "BENCH FAIL" $(ECO1_BENCH)/fixed_run/events.log $(ECO1_BENCH)/fixed_run/activation.log
 
-endif
-
-.PHONY: eco1-cones eco1-cones-bad
+.PHONY: eco1-before eco1-after eco1-bench-bad eco1-fix-before eco1-fix-after
 
 # ==============================================================================
-# Layout of the ECO
+# Layout
 # ==============================================================================
 
-# Each stage saves its database under the ECO's folder. The first reads the
-# released final layout, which is not built again here while its sums match.
-ECO1_START   := $(FLOW_DIR)/6_final.odb
-ECO1_RUN     := FLOW_DIR=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_NETLIST) $(PNR_RUN)
-ECO1_LIB     := $(LAYOUT_LIB) flow/lib/corners.tcl $(ECO1_BLOCK)/settings.tcl $(ECO1_BLOCK)/eco_steps.tcl
+# The patched sources are synthesized and laid out by the released Makefile
+# in their own build folder, with the scripts and settings under
+# flow/chonburi_sch48. Every stage and check of 1.0 then runs on them.
+ECO1_FLOW     := $(ECO1_DIR)/flow
+ECO1_RTL       = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_NETLIST  := $(ECO1_FLOW)/synth/$(TOP).v
+ECO1_FINAL    := $(ECO1_FLOW)/6_final
+ECO1_BLOCK    := flow/chonburi_sch48
+ECO1_CONFIG   := signoff/$(ECO1).toml
+ECO1_SIGNOFF_OUT ?= build/signoff/$(ECO1)
 
+ECO1_MAKE      = $(MAKE) --no-print-directory BLOCK=$(ECO1_BLOCK) FLOW_DIR=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL)" \
+    CHECK_DIR=$(ECO1_DIR)/checks SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) FLOORPLAN_OPTIONS=--stage-boxes \
+    XRESET_SOURCES_MORE=$(XRESET_POINTER_CHECK)
+
+# The rules below stand only in the outer call
 ifneq ($(FLOW_DIR),$(ECO1_FLOW))
 
-$(FLOW_DIR)/reports/scan_chains.rpt: $(FLOW_DIR)/4_place.odb
+ECO1_STAGES     := tech synth floorplan pdn place cts route eco finish views picture
+ECO1_CHECKS_RUN := gate gate-bad check-floorplan check-band figures bus-crossing bus-crossing-routed equiv check-scan \
+    check-scan-bad check-xreset check-rc layer-rc signoff-early
 
-INPUTS_eco1_edit   := $(ECO1_START) $(FLOW_DIR)/reports/scan_chains.rpt $(ECO1_CONES) $(ECO1_LIB) \
-                      $(ECO1_BLOCK)/edit.tcl $(BLOCK)/settings/cts.tcl $(FUNC_SDC)
-INPUTS_eco1_route  := $(ECO1_FLOW)/6_eco1_edit.odb $(ECO1_LIB) $(ECO1_BLOCK)/route.tcl $(BLOCK)/settings/route.tcl \
-                      $(FUNC_SDC)
-INPUTS_eco1_repair := $(ECO1_FLOW)/6_eco1_route.odb $(ECO1_LIB) $(ECO1_BLOCK)/repair.tcl $(BLOCK)/settings/eco.tcl \
-                      $(FUNC_SDC) $(SHIFT_SDC)
+$(addprefix eco1-,$(ECO1_STAGES) $(ECO1_CHECKS_RUN)): eco1-%: $(ECO1_SRC)/applied
+	$(ECO1_MAKE) $*
 
-# Cones copied in, dead cells removed, the new cells placed and repaired
-# on the placement forecast at the margins of the tree stage
-$(ECO1_FLOW)/6_eco1_edit.odb: $(ECO1_DIR)/eco1_edit.sum
-	FLOW_STAGE=cts ECO_START=$(ECO1_START) ECO_CONES=$(ECO1_CONES) \
-	    $(ECO1_RUN) $(ECO1_FLOW)/edit.log $(ECO1_BLOCK)/edit.tcl > /dev/null
-	@grep -h "^eco edit:" $(ECO1_FLOW)/edit.log | grep -v "clocked by"
-	@head -3 $(ECO1_FLOW)/reports/6_eco1_edit.rpt
+# The sign-off slack against the margins of each stage
+eco1-check-margins: $(ECO1_SRC)/applied
+	$(ECO1_MAKE) check-margins MARGIN_FINAL=$(ECO1_SIGNOFF_OUT)/report.json
 
-$(ECO1_FLOW)/6_eco1_route.odb: $(ECO1_DIR)/eco1_route.sum
-	FLOW_STAGE=route $(ECO1_RUN) $(ECO1_FLOW)/route.log $(ECO1_BLOCK)/route.tcl > /dev/null
-	@grep -h "^eco route:\|DRT-0199" $(ECO1_FLOW)/route.log | tail -2
+# A copy of the netlist whose pointer bit 0 has an undriven input, which the
+# pointer check must refuse
+ECO1_XRESET_BAD := $(ECO1_DIR)/checks/xreset_bad
 
-$(ECO1_FLOW)/6_eco.odb: $(ECO1_DIR)/eco1_repair.sum
-	FLOW_STAGE=eco $(ECO1_RUN) $(ECO1_FLOW)/repair.log $(ECO1_BLOCK)/repair.tcl > /dev/null
-	@grep -h "^eco repair:" $(ECO1_FLOW)/repair.log
-	@head -3 $(ECO1_FLOW)/reports/6_eco.rpt
+eco1-check-xreset-bad: $(ECO1_SRC)/applied
+	@rm -rf $(ECO1_XRESET_BAD)
+	@mkdir -p $(ECO1_XRESET_BAD)
+	sed -f tests/cases/xreset_pointer_open.sed $(ECO1_FINAL).v > $(ECO1_XRESET_BAD)/netlist.v
+	! cmp -s $(ECO1_FINAL).v $(ECO1_XRESET_BAD)/netlist.v
+	! $(ECO1_MAKE) check-xreset XRESET_NETLIST=$(ECO1_XRESET_BAD)/netlist.v XRESET_DIR=$(ECO1_XRESET_BAD)/run \
+	    > $(ECO1_XRESET_BAD)/check.log 2>&1
+	grep "^xreset: refresh_pointer .* [1-9][0-9]* unknown" $(ECO1_XRESET_BAD)/check.log
 
-# Fill, final files and GDS by the released finish stage in the ECO's
-# folder. Its database is given as old, so that this call never looks at
-# the stages before it there.
-eco1-finish: $(ECO1_FLOW)/6_eco.odb
-	$(MAKE) --no-print-directory finish FLOW_DIR=$(ECO1_FLOW) -o $(ECO1_FLOW)/6_eco.odb
+# ==============================================================================
+# Views
+# ==============================================================================
 
-eco1-edit: $(ECO1_FLOW)/6_eco1_edit.odb
-eco1-route: $(ECO1_FLOW)/6_eco1_route.odb
-eco1-repair: $(ECO1_FLOW)/6_eco.odb
+# The abstract and models of the latest release of 48 aggregates are
+# committed beside those of 1.0, and the check reads the committed copies.
+ECO1_VIEW_VARS = VIEW_COMMITTED=views/$(ECO1) VIEW_CONFIG=$(ECO1_CONFIG) \
+    VIEW_TABLE=doc/integration_timing_$(ECO1).rst VIEW_TITLE="5.2 Port timing of the models of release 1.3"
+
+eco1-views-commit: $(ECO1_SRC)/applied
+	$(ECO1_MAKE) views-commit $(ECO1_VIEW_VARS)
+
+eco1-check-views: $(ECO1_SRC)/applied
+	$(ECO1_MAKE) check-views $(ECO1_VIEW_VARS) VIEW_CHECKED=views/$(ECO1)
 
 endif
 
-.PHONY: eco1-edit eco1-route eco1-repair eco1-finish
-
-# ==============================================================================
-# Frozen layout
-# ==============================================================================
-
-# The except list of sign-off's frozen layout table follows the cell names
-# of the ECO's stages, so it is generated into a committed file that the
-# configuration includes
-ECO1_FROZEN  := signoff/$(ECO1).frozen.toml
-ECO1_CHANGES := $(ECO1_FLOW)/reports/eco1_edit_cells.tsv $(ECO1_FLOW)/reports/eco1_repair_cells.tsv
-ECO1_KEEP    := ports pins pin_order outline placement clock_tree
-ECO1_PREFIX   = $(shell echo 'source $(ECO1_BLOCK)/settings.tcl; puts $$::eco(prefix)' | tclsh)
-
-ifneq ($(FLOW_DIR),$(ECO1_FLOW))
-
-eco1-frozen: eco1-finish scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --changes $(ECO1_CHANGES) --prefix $(ECO1_PREFIX) \
-	    --start $(FLOW_DIR)/6_final.def --final $(ECO1_FLOW)/6_final.def --keep $(ECO1_KEEP) --output $(ECO1_FROZEN)
-
-endif
-
-.PHONY: eco1-frozen
-
-# ==============================================================================
-# Picture
-# ==============================================================================
-
-# The ECO's region of the final layout, with every added cell highlighted
-ECO1_PICTURE := $(ECO1_FLOW)/eco1_region.png
-ECO1_MARKED   = $(ECO1_PREFIX)* u_rt_select.refresh_pointer*
-
-ifneq ($(FLOW_DIR),$(ECO1_FLOW))
-
-eco1-picture: eco1-finish
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO1_FLOW)/6_final.def \
-	    -rd png=$(ECO1_PICTURE) -rd width=$(PICTURE_WIDTH) -rd window=highlight -rd highlight="$(ECO1_MARKED)" \
-	    -rd lefs="$$(echo 'source $(TECH); puts [concat $$::tech(lef_tech) $$::tech(lef_cells) $$::tech(lef_macros)]' | tclsh)" \
-	    > $(ECO1_FLOW)/picture.log 2>&1 || (grep -v "^Warning" $(ECO1_FLOW)/picture.log | tail -20; exit 1)
-	@grep -h "^picture: wrote\|^picture: .* highlighted" $(ECO1_FLOW)/picture.log
-
-endif
-
-.PHONY: eco1-picture
+.PHONY: $(addprefix eco1-,$(ECO1_STAGES) $(ECO1_CHECKS_RUN)) eco1-check-margins eco1-check-xreset-bad
+.PHONY: eco1-views-commit eco1-check-views

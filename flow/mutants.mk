@@ -6,7 +6,8 @@
 MUTANT_DIR := build/mutants
 MUTANT_RAM := rtl/sch_sram_256x128.sv rtl/sch_sram_64x256.sv
 
-# Released sources of each release: 1.0 in rtl/, 1.1 in the ECO's copy
+# Released sources: 1.0 in rtl/, and under the name 1.1 the patched copy of
+# the latest release of 48 aggregates, which holds the change of 1.1
 MUTANT_SOURCE_1.0 := .
 MUTANT_SOURCE_1.1 := $(ECO1_SRC)
 

@@ -9,7 +9,8 @@ SCH64_SRC     := $(SCH64_DIR)/src
 SCH64_FLOW    := $(SCH64_DIR)/flow
 SCH64_CHECKS  := $(SCH64_DIR)/checks
 SCH64_CONFIG  := signoff/$(SCH64).toml
-SCH64_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch sch64/rtl.patch $(wildcard sch64/tb.patch)
+SCH64_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch fix/rtl.patch $(wildcard fix/model.patch fix/tb.patch) \
+                 sch64/rtl.patch $(wildcard sch64/tb.patch)
 SCH64_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh tb/scan/*.sv))
 SCH64_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("sch64/design.json"))["files"]))')
 
@@ -54,7 +55,7 @@ sch64-src: $(SCH64_SRC)/applied
 # ==============================================================================
 
 SCH64_STAGES := tech synth floorplan pdn place cts route eco finish views picture
-SCH64_CHECKS_RUN := gate gate-bad check-floorplan figures bus-crossing bus-crossing-routed place-probe rc-band-split equiv check-scan check-xreset check-rc layer-rc \
+SCH64_CHECKS_RUN := gate gate-bad check-floorplan check-band figures bus-crossing bus-crossing-routed place-probe rc-band-split equiv check-scan check-xreset check-rc layer-rc \
     check-margins signoff-early
 
 $(addprefix sch64-,$(SCH64_STAGES) $(SCH64_CHECKS_RUN)): sch64-%: $(SCH64_SRC)/applied

@@ -102,7 +102,10 @@ def utilization(netlist, design, sizes):
 
 
 def check_settings(check, settings):
-    check.hold(float(settings["utilization"]) == 0.50, "starting utilization setting is %s, not 0.50" % settings["utilization"])
+    # A later release may raise the setting a little to keep a released
+    # outline for a slightly larger netlist
+    check.hold(abs(float(settings["utilization"]) - 0.50) < 0.005,
+               "starting utilization setting is %s, not 0.50 within 0.005" % settings["utilization"])
     check.hold(float(settings["aspect"]) == 2.5, "aspect setting is %s, not 2.5" % settings["aspect"])
     for key in ("signal_layers", "clock_layers"):
         top = int(settings[key].split("-")[1][1:])
@@ -202,11 +205,10 @@ def check_pins(check, design):
                        "bus pins on the %s edge are %.3f um apart on %s" % (side, min(gaps) if gaps else 0, layer))
 
 
-def check_band(check, design, sizes, band_height, stage_width, released=None):
+def check_band(check, design, sizes, band_height, stage_width):
     core = design["core"]
     bottom = core[1] + round((core[3] - band_height - core[1]) / 0.27 + 0.5) * 0.27
     misplaced = []
-    kept = 0
     for name, (master, x, y, orient) in design["components"].items():
         if y is None or y + sizes[master][1] <= bottom + 1e-3 or master.startswith("fakeram"):
             continue
@@ -214,12 +216,7 @@ def check_band(check, design, sizes, band_height, stage_width, released=None):
             continue
         if re.match(r"(BUF|INV|TAPCELL|TIE)", master):
             continue
-        if released is not None and released.get(name) == (master, x, y, orient):
-            kept += 1
-            continue
         misplaced.append(unescape(name))
-    if released is not None:
-        print("band: %d logic cells of the released layout stand in the bus band where it placed them" % kept)
     check.hold(not misplaced, "%d logic cells in the bus band, such as %s" % (len(misplaced), misplaced[:3]))
 
 
@@ -334,7 +331,6 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--settings", default="flow/chonburi_sch", help="folder of the block's flow files")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--released", help="DEF of a released layout whose cells in the bus band an ECO keeps")
     parser.add_argument("--stage-boxes", action="store_true",
                         help="also require each bus stage's registers in its stage box")
     arguments = parser.parse_args()
@@ -347,8 +343,7 @@ def main():
     check_outline(check, design, arguments.netlist, sizes)
     check_macros(check, design, sizes, float(settings["macro_halo"]))
     check_pins(check, design)
-    released = read_def(arguments.released)["components"] if arguments.released else None
-    check_band(check, design, sizes, float(settings["band_height"]), float(settings["stage_width"]), released)
+    check_band(check, design, sizes, float(settings["band_height"]), float(settings["stage_width"]))
     if arguments.stage_boxes:
         check_stages(check, design, sizes, float(settings["band_height"]), float(settings["stage_width"]))
     lengths = check_chains(check, design)

@@ -1,9 +1,9 @@
 # ==============================================================================
 # chonburi_sch_eco1.toml
-# Sign-off configuration of the refresh order ECO
+# Sign-off configuration of the releases of 48 aggregates after 1.0
 # ==============================================================================
 
-include = ["signoff/chonburi_sch_eco1.limits.toml", "signoff/chonburi_sch_eco1.frozen.toml"]
+include = "signoff/chonburi_sch_eco1.limits.toml"
 design  = "eco/design.json"
 
 [files]
@@ -153,7 +153,7 @@ sources.VSS = [
 # Committed views
 # ------------------------------------------------------------------------------
 
-# make eco1-views-commit copies the abstract and the timing models of 1.2
+# make eco1-views-commit copies the abstract and the timing models of 1.3
 # from the build, beside those of 1.0
 [[rebuilt]]
 committed = "views/chonburi_sch_eco1/*.lef"

@@ -6,6 +6,9 @@
 set ::flow(dir)      $::env(FLOW_DIR)
 set ::flow(top)      $::env(FLOW_BLOCK)
 set ::flow(block)    [file join [file dirname [file dirname [info script]]] $::flow(top)]
+if {[info exists ::env(FLOW_BLOCK_DIR)]} {
+    set ::flow(block) $::env(FLOW_BLOCK_DIR)
+}
 set ::flow(sdc)      $::env(FLOW_SDC)
 set ::flow(reports)  $::flow(dir)/reports
 file mkdir $::flow(reports)

@@ -3,8 +3,11 @@
 # Floorplan settings
 # ==============================================================================
 
-# Outline from the synthesized cells and macros
-set ::settings(utilization)      0.50
+# Outline from the synthesized cells and macros. The repaired netlist of
+# release 2.1 has 0.6% more cell area than that of 2.0, and this
+# utilization gives it 2.0's outline, so that 2.0's pins, power grid and
+# bumps carry over.
+set ::settings(utilization)      0.5015
 set ::settings(aspect)           2.5
 set ::settings(core_margin)      2.16
 
