@@ -853,7 +853,18 @@ run 26). The derivative's first layout, which used the released script,
 was alike (run 25, section 3): median x 174 um, 109 and 101 registers
 within 40 um of the west and east edges, and input paths of up to 450 ps
 at placement. The derivative now fences the registers too (section
-17.6), so that in it the plan's statement holds for both stages.
+17.6), so that in it the plan's statement holds for both stages, and
+release 1.3 does the same with the derivative's region script.
+
+The north-edge pin buffers are the buffers and inverters in a row behind a
+north input pin or ahead of a north output pin, and for a clock pin only
+its own buffer, since the tree behind it belongs to no pin. ``make
+check-band`` judges the rule on the last database before fill, tracing
+every buffer in the band through the nets. In releases 1.0 to 1.2 the band
+also holds 103 of the second stage's reset gates and the inverter of the
+stage reset, which setup repair in 1.0's clock tree stage rebuilt into the
+band's group, so the rule is missed there. The band of 1.3, 2.0 and 2.1
+holds only bus repeaters, north-edge pin buffers and tap cells (run 28).
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, stacked vias
 and a mesh on M8 and M9, with intermediate straps only where the drop requires

@@ -333,10 +333,31 @@ record of the run describes.
      - 0
      - \-
      - `r27_release.rst <r27_release.rst>`_
+   * - 28
+     - 2a8462c
+     - GDS, 1.3
+     - +17.3
+     - 0
+     - +10.5
+     - 37
+     - 0
+     - 22598
+     - `r28_repair_layouts.rst <r28_repair_layouts.rst>`_
+   * - 28
+     - 2a8462c
+     - GDS, 2.1, ``chonburi_sch64``
+     - -0.05
+     - -0.05
+     - +11.7
+     - 23
+     - 0
+     - 24661
+     - `r28_repair_layouts.rst <r28_repair_layouts.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
-routed cells without fill. TNS stayed at 0 in every run. The overflow of
+routed cells without fill. TNS stayed at 0 in every run but run 28's
+layout of 2.1, whose one failing path read -0.05 ps, +13.1 ps at sign-off. The overflow of
 runs 7 to 9 lies at single gcell edges on M2 and M3, each with free tracks
 left, and the router ended every run with no violation.
 
@@ -356,6 +377,10 @@ the band and 1.0's layer values, which is the layout of release 2.0. Run
 27 is the release run of 2.0 from a clean checkout, which rebuilt the
 final DEFs of 1.0, 1.2 and run 26; its figures are the derivative's
 sign-off slack at SS and FF, not a stage report's.
+
+Run 28 lays out release 1.3 in ``build/eco1/flow`` from its own synthesis,
+the first 48-aggregate layout since 1.0 that is not an ECO, and release 2.1
+in ``build/sch64/flow``, both with the flush and activation repair.
 
 The overflow and area of run 10 were not kept, since run 11 rebuilt the
 stages in the same folder before they were read.
