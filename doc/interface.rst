@@ -272,6 +272,11 @@ The fields of a decision word are given in the table below.
      - \-
      - Always 0
 
+Decisions leave through a two-entry buffer. The eight ``clk_core`` cycles of
+a decision interval are named D0 to D7. An interval starts a decision only
+when the buffer holds at most one entry in D0, after any transfer on the edge
+that starts D0.
+
 A decision whose generation differs from the queue manager's copy for that
 class was made before a flush took effect. The queue manager discards it and
 sends no head event for it. The scheduler clears its own generation bits on a
@@ -280,8 +285,9 @@ decision taken on the same edge as a flush of its class is taken before the
 flush, and is compared with the copy from before the toggle.
 
 A one-bit generation tells a decision made before a flush from a current one
-only when a single flush of the class lies between the decision and its
-transfer. The slice keeps to that in two ways:
+only while at most one flush of the class lies between the decision and its
+transfer, and none is waiting when it is made. The slice keeps to that in
+two ways:
 
 * It makes no decision of a class while a flush of that class waits in the
   event FIFO at the start of D3 or stands in the interval's event operations.
@@ -297,11 +303,6 @@ A decision made before a flush therefore always reaches the queue manager
 with a generation that differs from its copy. The event port can wait for a
 decision to be taken, so the queue manager must never hold ``dec_ready`` low
 while it waits for ``evt_ready``.
-
-Decisions leave through a two-entry buffer. The eight ``clk_core`` cycles of
-a decision interval are named D0 to D7. An interval starts a decision only
-when the buffer holds at most one entry in D0, after any transfer on the edge
-that starts D0.
 
 5. Timing at the ports
 ======================
