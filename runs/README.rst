@@ -353,6 +353,16 @@ record of the run describes.
      - 0
      - 24661
      - `r28_repair_layouts.rst <r28_repair_layouts.rst>`_
+   * - 29
+     - f0cdaac
+     - Release, three levels
+     - +13.1
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - \-
+     - `r29_release.rst <r29_release.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
@@ -380,7 +390,10 @@ sign-off slack at SS and FF, not a stage report's.
 
 Run 28 lays out release 1.3 in ``build/eco1/flow`` from its own synthesis,
 the first 48-aggregate layout since 1.0 that is not an ECO, and release 2.1
-in ``build/sch64/flow``, both with the flush and activation repair.
+in ``build/sch64/flow``, both with the flush and activation repair. Run 29
+is the release run of 1.3 and 2.1 from a clean checkout, stopped before
+the derivative's sign-off run, which ran in the working build; its figures
+are those of 2.1 at sign-off.
 
 The overflow and area of run 10 were not kept, since run 11 rebuilt the
 stages in the same folder before they were read.

@@ -17,32 +17,32 @@ chonburi_sch,wire_length_um,874894
 chonburi_sch64,bench_decision_interval_cycles,8
 chonburi_sch64,bench_event_latency_cycles,20
 chonburi_sch64,bench_refresh_wait_intervals,103
-chonburi_sch64,cell_area_um2,14182.7
+chonburi_sch64,cell_area_um2,14216.6
 chonburi_sch64,core_area_um2,42883.7
 chonburi_sch64,die_area_um2,44881.1
 chonburi_sch64,excepted_endpoints,1232
 chonburi_sch64,exceptions,18
-chonburi_sch64,hold_slack_ns,0.012065
+chonburi_sch64,hold_slack_ns,0.010425
 chonburi_sch64,max_delays_ns,8.111
 chonburi_sch64,period_ns,1.111
-chonburi_sch64,power_mw,62.8235
-chonburi_sch64,setup_slack_ns,0.043202
-chonburi_sch64,synth_cells,76406
-chonburi_sch64,timed_endpoints,76484
-chonburi_sch64,wire_length_um,915537
+chonburi_sch64,power_mw,62.8758
+chonburi_sch64,setup_slack_ns,0.013101
+chonburi_sch64,synth_cells,77065
+chonburi_sch64,timed_endpoints,76582
+chonburi_sch64,wire_length_um,912366
 chonburi_sch_eco1,bench_decision_interval_cycles,8
 chonburi_sch_eco1,bench_event_latency_cycles,20
 chonburi_sch_eco1,bench_refresh_wait_intervals,78
-chonburi_sch_eco1,cell_area_um2,11969
+chonburi_sch_eco1,cell_area_um2,12159.7
 chonburi_sch_eco1,core_area_um2,39576.7
 chonburi_sch_eco1,die_area_um2,41497.7
 chonburi_sch_eco1,excepted_endpoints,1232
 chonburi_sch_eco1,exceptions,18
-chonburi_sch_eco1,hold_slack_ns,0.011667
+chonburi_sch_eco1,hold_slack_ns,0.011684
 chonburi_sch_eco1,max_delays_ns,8.111
 chonburi_sch_eco1,period_ns,1.111
-chonburi_sch_eco1,power_mw,62.3118
-chonburi_sch_eco1,setup_slack_ns,0.033964
-chonburi_sch_eco1,synth_cells,65916
-chonburi_sch_eco1,timed_endpoints,65132
-chonburi_sch_eco1,wire_length_um,879912
+chonburi_sch_eco1,power_mw,61.4521
+chonburi_sch_eco1,setup_slack_ns,0.028218
+chonburi_sch_eco1,synth_cells,65287
+chonburi_sch_eco1,timed_endpoints,65230
+chonburi_sch_eco1,wire_length_um,847198
