@@ -19,6 +19,14 @@ set ::settings(layer_adjustment) {
 # Repair margins after global routing, in percent of the limits and in ps
 set ::settings(slew_margin)      15
 set ::settings(cap_margin)       10
-set ::settings(setup_margin)     5
+
+# The setup repair after global routing also resizes the cells of paths
+# that met, for area and leakage, until their slack comes down to its
+# margin. At 5 ps it moved the OA332 chain of an aggregate's summary
+# update from LVT to RVT and took the worst slack from 26.1 to 9.2 ps,
+# below the floor that the clock tree stage's figure sets (margins.tcl).
+# The margin keeps that floor in hand: the tree stage's +30.7 ps less its
+# 10 ps margin, plus this stage's own 5 ps, is 25.7 ps.
+set ::settings(setup_margin)     26
 set ::settings(hold_margin)      10
 set ::settings(shift_sdc)        constraints/shift.sdc
