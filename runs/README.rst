@@ -363,11 +363,33 @@ record of the run describes.
      - 0
      - \-
      - `r29_release.rst <r29_release.rst>`_
+   * - 30
+     - ec7205c
+     - GDS, 2.1, ``chonburi_sch64``
+     - +35.5
+     - 0
+     - +10.5
+     - 23
+     - 0
+     - 24684
+     - `r30_release.rst <r30_release.rst>`_
+   * - 30
+     - ec7205c
+     - Release, three levels
+     - +41.6
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - \-
+     - `r30_release.rst <r30_release.rst>`_
 
 WNS and hold are the worst over the three clocks after the last-repair
 stage (run 5 after routing, where it stopped), and the area is that of the
-routed cells without fill. TNS stayed at 0 in every run but run 28's
-layout of 2.1, whose one failing path read -0.05 ps, +13.1 ps at sign-off. The overflow of
+routed cells without fill. A row of a release of three levels gives the
+sign-off setup and hold slack of the derivative.
+TNS stayed at 0 in every run but run 28's layout of 2.1, whose one failing
+path read -0.05 ps, +13.1 ps at sign-off. The overflow of
 runs 7 to 9 lies at single gcell edges on M2 and M3, each with free tracks
 left, and the router ended every run with no violation.
 

@@ -17,19 +17,19 @@ chonburi_sch,wire_length_um,874894
 chonburi_sch64,bench_decision_interval_cycles,8
 chonburi_sch64,bench_event_latency_cycles,20
 chonburi_sch64,bench_refresh_wait_intervals,103
-chonburi_sch64,cell_area_um2,14216.6
+chonburi_sch64,cell_area_um2,14239.7
 chonburi_sch64,core_area_um2,42883.7
 chonburi_sch64,die_area_um2,44881.1
 chonburi_sch64,excepted_endpoints,1232
 chonburi_sch64,exceptions,18
-chonburi_sch64,hold_slack_ns,0.010425
+chonburi_sch64,hold_slack_ns,0.009053
 chonburi_sch64,max_delays_ns,8.111
 chonburi_sch64,period_ns,1.111
-chonburi_sch64,power_mw,62.8758
-chonburi_sch64,setup_slack_ns,0.013101
+chonburi_sch64,power_mw,62.8872
+chonburi_sch64,setup_slack_ns,0.04159
 chonburi_sch64,synth_cells,77065
 chonburi_sch64,timed_endpoints,76582
-chonburi_sch64,wire_length_um,912366
+chonburi_sch64,wire_length_um,912743
 chonburi_sch_eco1,bench_decision_interval_cycles,8
 chonburi_sch_eco1,bench_event_latency_cycles,20
 chonburi_sch_eco1,bench_refresh_wait_intervals,78
