@@ -219,3 +219,16 @@ every floor, the highest being 21.1 ps (``6_route``). On that layout the
 values of 1.0 meet the wire RC delay target (0 of 200 paths beyond 5%) and
 bring 61.2% of the long nets within 10%, against 60.3% with the refit, so
 the derivative went back to them.
+
+The setup repair after global routing resizes the cells of paths that met,
+for area and leakage, until their slack comes down to that repair's own
+margin, so that margin must keep the highest floor of the earlier stages
+in hand: the tree stage's slack less its margin, plus the 5 ps of
+``6_grt``. On release 2.1 of the derivative the tree stage reads +30.7 ps,
+so its floor is +20.7 ps, and the repair's margin in
+``flow/chonburi_sch64/settings/route.tcl`` is 26 ps. With it the stages
+read +32.6 ps (``6_grt``) and +35.5 ps (``6_route`` and ``6_eco``), and
+sign-off +41.6 ps, which clears every floor, the highest being 30.5 ps
+(run 30). 1.0 and 1.3 keep 5 ps there: their tree stages read +22.4 ps
+and -4.2 ps, and their sign-off slacks of +33.9 ps and +28.2 ps clear
+every floor.
