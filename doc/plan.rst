@@ -1092,12 +1092,13 @@ rests on the reading below, now proven in part.
 
 The derivative ``chonburi_sch64`` is the planned configuration of 64
 aggregates of four classes, 256 leaf classes, which uses every row of the
-seven macros. It is release 1.2 with two changes, made by
-``sch64/rtl.patch`` after ``eco/rtl.patch`` on a copy of the released
-sources: the top module and its file are renamed ``chonburi_sch64``, and
-``NUM_AGGREGATES`` defaults to 64. No other RTL line changes. The model
-takes the ECO's patch alone, since it reads the aggregate count from
-``PARAMS``. The testbench takes ``eco/tb.patch`` and then
+seven macros. Release 2.0 is release 1.2 and release 2.1 is release 1.3,
+each with two changes, made by ``sch64/rtl.patch`` after the patches of its
+counterpart on a copy of the released sources: the top module and its file
+are renamed ``chonburi_sch64``, and ``NUM_AGGREGATES`` defaults to 64. No
+other RTL line changes. The model takes the patches of its counterpart
+alone, since it reads the aggregate count from ``PARAMS``. The testbench
+takes the testbench patches of its counterpart and then
 ``sch64/tb.patch``, which renames the top and derives the bounds and the
 starvation phases from the aggregate count that ``PARAMS`` reads. At 64
 aggregates every class and aggregate index is in range, so the parameter
